@@ -1,0 +1,128 @@
+// Transmit block FIFO
+
+module tx_fifo (
+  input  logic        lane_clk,
+  input  logic        core_clk,
+  input  logic        lane_rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        wr_valid,
+  input  logic [64:0] wr_data,
+  output logic        wr_full,
+  output logic        rd_valid,
+  output logic [64:0] rd_data,
+  output logic [4:0]  rd_level,
+  input  logic        rd_pop
+);
+
+  localparam int ADDR_BITS = 4;
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  logic              fifo_rst_n;
+  logic              wr_rst_n;
+  logic              rd_rst_n;
+  logic [64:0]       memory [DEPTH];
+  logic [ADDR_BITS:0] wr_bin;
+  logic [ADDR_BITS:0] wr_bin_next;
+  logic [ADDR_BITS:0] wr_gray;
+  logic [ADDR_BITS:0] rd_gray_at_wr;
+  logic              full;
+  logic              write;
+  logic [ADDR_BITS:0] rd_bin;
+  logic [ADDR_BITS:0] rd_bin_next;
+  logic [ADDR_BITS:0] rd_gray;
+  logic [ADDR_BITS:0] wr_gray_at_rd;
+  logic [ADDR_BITS:0] wr_bin_at_rd;
+  logic              empty;
+  logic              read;
+
+  // Reset both sides together when either domain is reset, so that neither pointer jumps alone.
+  assign fifo_rst_n = lane_rst_n & core_rst_n;
+
+  reset_sync u_wr_reset (
+    .clk       (core_clk),
+    .rst_n_in  (fifo_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (wr_rst_n)
+  );
+
+  reset_sync u_rd_reset (
+    .clk       (lane_clk),
+    .rst_n_in  (fifo_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rd_rst_n)
+  );
+
+  // Cross the pointers
+  sync_bits #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
+    .clk   (core_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_at_wr)
+  );
+
+  sync_bits #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
+    .clk   (lane_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_at_rd)
+  );
+
+  // Write side
+  assign full = (wr_gray == {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1], rd_gray_at_wr[ADDR_BITS-2:0]});
+  assign write = wr_valid & ~full & wr_rst_n;
+  assign wr_bin_next = wr_bin + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (!wr_rst_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write) begin
+      memory[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    end
+  end
+
+  // Report full during reset so that no write is taken
+  assign wr_full = full | ~wr_rst_n;
+
+  // Read side
+  assign empty = (rd_gray == wr_gray_at_rd);
+  assign read = rd_pop & ~empty;
+  assign rd_bin_next = rd_bin + 1'b1;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rd_rst_n) begin
+      rd_bin       <= '0;
+      rd_gray      <= '0;
+      wr_bin_at_rd <= '0;
+    end else begin
+      for (int i = 0; i <= ADDR_BITS; i++) begin
+        wr_bin_at_rd[i] <= ^(wr_gray_at_rd >> i);
+      end
+      if (read) begin
+        rd_bin  <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      end
+    end
+  end
+
+  // Gate with the reset so the reader sees nothing from the edge reset is asserted
+  assign rd_valid = ~empty & rd_rst_n;
+  assign rd_data = rd_valid ? memory[rd_bin[ADDR_BITS-1:0]] : '0;
+
+  // Count from the converted pointer, one cycle late, so the level never overstates the content
+  always_comb begin
+    rd_level = '0;
+    if (rd_rst_n) begin
+      rd_level = wr_bin_at_rd - rd_bin;
+    end
+  end
+
+endmodule
