@@ -288,7 +288,8 @@ Receive: samples taken from the link in FRAME_SYNC are appended to the receive c
 When a context holds four or more samples, a beat of four samples in arrival order is offered on
 ``m_axis``. Contexts with beats waiting are served round robin, so beats of different AxCs interleave
 in an order that is not specified, while the samples of one AxC stay in order. A sample for a full or
-disabled context is dropped and counted as a receive overflow.
+disabled context, or one whose word finds the write queue of its bank full, is dropped and counted as
+a receive overflow.
 
 Enabling a context (``enable`` from 0 to 1) empties it. Its region must not overlap another enabled
 context's region of the same direction; where regions overlap, the samples read are not specified.
@@ -417,11 +418,11 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
    * - 0x1008 + 16a
      - ``RX_FILL[a]``
      - RO
-     - [15:0] samples held; [31:16] overflows, saturating
+     - [15:0] samples held; [23:16] overflows, saturating at 255
    * - 0x100C + 16a
      - ``TX_FILL[a]``
      - RO
-     - [15:0] samples held; [31:16] underflows, saturating
+     - [15:0] samples held; [23:16] underflows, saturating at 255
 
 .. list-table:: Port registers, at 0x4000 + 0x1000 p plus the offset
    :header-rows: 1
