@@ -1,0 +1,185 @@
+# Diaspore-CPRI build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLACE_SITE := asap7sc7p5t
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# libraries of a corner (SS, TT or FF): LVT and RVT flip-flops, logic in LVT, RVT and SLVT, SRAMs last
+corner_libs = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+KIT_LIBS := $(call corner_libs,SS)
+export LIB_FILES = $(KIT_LIBS) $(BLOCK_LIBS)
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x28.lef
+export ADDITIONAL_LEFS = $(BLOCK_LEFS)
+
+# Flip-flops without a scan twin, falling-edge flip-flops, latches, clock gates and the weakest (xp33)
+# cells stay out of every step. SLVT flip-flops are left out by reading no SLVT sequential library.
+# Scan flip-flops come in at the scan swap, after synthesis.
+export DONT_USE_CELLS := *xp33_* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL*
+export SYNTH_DONT_USE := SDFH*
+
+export NUM_CORES := 4
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+STAGES := synth floorplan pdn scan_swap global_place scan_stitch detail_place
+
+.PHONY: all ci $(STAGES) views equivalence early check check-faults FORCE
+FORCE:
+
+# Build every level, partition first. One level goes up to a stage with, for example,
+# make LEVEL=cpri_port global_place.
+all:
+	$(MAKE) LEVEL=cpri_port detail_place views
+	$(MAKE) LEVEL=cpri_engine detail_place
+
+# The partition is placed, its netlist proved against the RTL, both levels' constraints held to the
+# limits (the partition's on its placed DEF, the top's on its netlist), and the floorplan checked,
+# also on a damaged copy that must fail.
+ci:
+	$(MAKE) LEVEL=cpri_port detail_place views equivalence early check check-faults
+	$(MAKE) LEVEL=cpri_engine synth early
+
+ifneq ($(LEVEL),)
+include flow/$(LEVEL).mk
+B := build/$(LEVEL)
+LOGS := $(B)/logs
+export REPORTS_DIR := $(B)/reports
+export RESULTS_DIR := $(B)
+
+# Rewrite a stamp only when the hash of its inputs or settings changes, so that a stage is redone
+# for new content and never for a new date.
+define stamp
+	@mkdir -p $(@D) $(LOGS) $(REPORTS_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# stage environment: STAGE INPUT_DB, with a DEF and a netlist where other tools read them
+layout_env = STAGE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(B)/$(1).odb \
+  OUTPUT_DEF=$(if $(filter $(1),$(DEF_STAGES)),$(B)/$(1).def) \
+  OUTPUT_NETLIST=$(if $(filter $(1),$(NETLIST_STAGES)),$(B)/$(1).v)
+DEF_STAGES := floorplan scan_stitch detail_place
+NETLIST_STAGES := scan_stitch detail_place
+
+synth_SETTINGS := DESIGN_NAME SYNTH_EFFORT SYNTH_BLACKBOXES DONT_USE_CELLS SYNTH_DONT_USE LIB_FILES TECH_LEF SC_LEFS
+floorplan_SETTINGS := SCAN_GROWTH REPAIR_GROWTH TAP_SHARE CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO \
+  MACRO_ORIENTATIONS PIN_LAYER_H PIN_LAYER_V TAP_CELL_NAME TAP_DISTANCE MIN_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER $(PLAN_SETTINGS)
+pdn_SETTINGS := PDN_PIN_LAYER PDN_TOP_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_BLOCKS MACRO_HALO
+scan_swap_SETTINGS := SCAN_ENABLE
+global_place_SETTINGS := PLACE_DENSITY
+scan_stitch_SETTINGS := SCAN_CHAINS
+detail_place_SETTINGS := DPL_MAX_DISPLACEMENT SETUP_SLACK_MARGIN
+LAYOUT_SETTINGS := DONT_USE_CELLS LIB_FILES TECH_LEF SC_LEFS ADDITIONAL_LEFS NUM_CORES
+LAYOUT_INPUTS := flow/common.tcl $(SDC_FILE) $(wildcard $(FLOW_HOOKS)/*.tcl) $(BLOCK_LEFS) $(BLOCK_LIBS)
+
+synth: $(B)/1_synth.v
+floorplan pdn scan_swap global_place scan_stitch detail_place: %: $(B)/%.odb
+
+# synthesis
+$(B)/synth.stamp: $(VERILOG_FILES) tools/synth.tcl $(SDC_FILE) FORCE
+	$(call stamp,$(synth_SETTINGS))
+# Partitions stay black boxes without timing here, so the top's synthesis does not wait for their layout.
+$(B)/1_synth.v: $(B)/synth.stamp
+	@export LIB_FILES="$(KIT_LIBS)"; $(call run_synthesis,$(LOGS)/synth.log)
+
+# layout stages, each from the database of the one before
+$(B)/floorplan.stamp: $(B)/1_synth.v flow/floorplan.tcl flow/plan/$(LEVEL).tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(floorplan_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/floorplan.odb: $(B)/floorplan.stamp
+	@export NETLIST=$(B)/1_synth.v $(call layout_env,floorplan,); $(call run_layout,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+
+$(B)/pdn.stamp: $(B)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(pdn_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/pdn.odb: $(B)/pdn.stamp
+	@export $(call layout_env,pdn,$(B)/floorplan.odb); $(call run_layout,flow/pdn.tcl,$(LOGS)/pdn.log)
+
+$(B)/scan_swap.stamp: $(B)/pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(scan_swap_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/scan_swap.odb: $(B)/scan_swap.stamp
+	@export $(call layout_env,scan_swap,$(B)/pdn.odb); $(call run_layout,flow/scan_swap.tcl,$(LOGS)/scan_swap.log)
+
+$(B)/global_place.stamp: $(B)/scan_swap.odb flow/global_place.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(global_place_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/global_place.odb: $(B)/global_place.stamp
+	@export $(call layout_env,global_place,$(B)/scan_swap.odb); $(call run_layout,flow/global_place.tcl,$(LOGS)/global_place.log)
+
+$(B)/scan_stitch.stamp: $(B)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(scan_stitch_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/scan_stitch.odb: $(B)/scan_stitch.stamp
+	@export $(call layout_env,scan_stitch,$(B)/global_place.odb); $(call run_layout,flow/scan_stitch.tcl,$(LOGS)/scan_stitch.log)
+
+$(B)/detail_place.stamp: $(B)/scan_stitch.odb flow/detail_place.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(detail_place_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/detail_place.odb: $(B)/detail_place.stamp
+	@export $(call layout_env,detail_place,$(B)/scan_stitch.odb); $(call run_layout,flow/detail_place.tcl,$(LOGS)/detail_place.log)
+
+# Partition views from the placed partition, one session for each corner. Their SDC leaves out the
+# port drivers, which would count into every arc, and the derates, which the level above applies.
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEWS := $(B)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib)
+views: $(VIEWS)
+$(B)/views.stamp: $(B)/detail_place.odb flow/views.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS) VIEW_CORNERS)
+$(VIEWS) &: $(B)/views.stamp
+	@mkdir -p $(B)/views
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(SDC_FILE) > $(B)/views/$(LEVEL).sdc
+	@$(foreach corner,$(VIEW_CORNERS),export SDC_FILE=$(B)/views/$(LEVEL).sdc VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) \
+	  LIB_FILES="$(call corner_libs,$(word 2,$(subst :, ,$(corner))))" VIEW_LEF=$(B)/views/$(LEVEL).lef \
+	  VIEW_LIB=$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib $(call layout_env,views,$(B)/detail_place.odb); \
+	  $(call run_layout,flow/views.tcl,$(LOGS)/views_$(word 1,$(subst :, ,$(corner))).log);)
+
+build/cpri_port/views/%:
+	$(MAKE) LEVEL=cpri_port views
+
+# equivalence of the last placed netlist with the RTL, scan held off
+EQUIV_STAGE := detail_place
+equivalence: $(B)/equivalence/passed
+$(B)/equivalence.stamp: $(B)/$(EQUIV_STAGE).odb $(B)/1_synth.v flow/equivalence_netlist.tcl FORCE
+	$(call stamp,EQUIV_STAGE EQUIV_CLOCKS VERILOG_FILES)
+$(B)/equivalence/passed: $(B)/equivalence.stamp
+	@rm -rf $(B)/equivalence && mkdir -p $(B)/equivalence/in
+	@echo "[$(LEVEL)] equivalence of $(EQUIV_STAGE) with the RTL"
+	@$(call make_reference,$(B)/equivalence/in/reference.v,$(LOGS)/reference.log)
+	@cp -r $(B)/stages $(B)/equivalence/in/stages
+	@export STAGE=equivalence INPUT_DB=$(B)/$(EQUIV_STAGE).odb OUTPUT_NETLIST=$(B)/equivalence/in/netlist.v; \
+	  $(call run_layout,flow/equivalence_netlist.tcl,$(LOGS)/equivalence_netlist.log)
+	@$(call run_equivalence,$$(realpath $(B)/equivalence),$(EQUIV_CLOCKS))
+	@touch $@
+
+# constraints and taps held to the limits before routing: on the placed DEF where the level is placed
+# in CI, else on its netlist
+EARLY_INPUT = $(if $(filter cpri_port,$(LEVEL)),$(B)/detail_place.def,$(B)/1_synth.v)
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+
+# floorplan and scan check of the placed design, and of a damaged copy that must fail
+OPENROAD ?= openroad
+check_env = DESIGN_NAME=$(LEVEL) CHECK_DEF=$(B)/detail_place.def LIMITS_FILE=signoff/$(LEVEL).limits.toml \
+  CHECK_EDIT=$(1)
+check: $(B)/detail_place.def
+	@$(check_env) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LOGS)/check.log 2>&1; status=$$?; \
+	  grep -e "^ok" -e "^FAIL" -e "CHECK" $(LOGS)/check.log; exit $$status
+check-faults: $(B)/detail_place.def
+	@$(call check_env,tests/cases/floorplan_faults.tcl) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_faults.log 2>&1; status=$$?; grep -e "^FAIL" -e "CHECK" $(LOGS)/check_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi; \
+	  for fault in "u_tx_align.* faces its pins east" "pin serdes_tx_block\[0\] is on the south edge" "scan registers are in no chain"; do \
+	    grep -q -e "$$fault" $(LOGS)/check_faults.log || { echo "the check missed: $$fault"; exit 1; }; done; \
+	  echo "the check fails the damaged floorplan as it should"
+
+endif

@@ -1,0 +1,29 @@
+{
+  "top": "cpri_port",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lane_clk", "period_ns": 2.712, "target_ns": 2.712}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lane_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "cpri_engine_tb",
+    "files": ["tb/cpri_tb_pkg.sv", "tb/cpri_engine_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axil", "+test=reset_lane", "+test=relink", "+test=rtd", "+test=cm_vendor", "+test=map_errors", "+test=loopback_prbs", "+test=contention", "+test=regs"],
+    "instance": "dut.u_port0"
+  },
+  "spec": "doc/partition.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cpri_port.mk", "sdc": ["constraints/cpri_port.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,60 @@
+# cpri_port layout settings
+
+export DESIGN_NAME = cpri_port
+export SDC_FILE = constraints/cpri_port.func.sdc
+
+# synthesis
+export SYNTH_EFFORT = medium
+export SYNTH_BLACKBOXES =
+
+# floorplan
+# The routed design fills 56% of the core, taps and macros included. The synthesized cells grow
+# by 12% for scan and 16% for repair and the clock tree, and taps add about 2%.
+export CORE_UTILIZATION = 56
+export SCAN_GROWTH = 0.12
+export REPAIR_GROWTH = 0.16
+export TAP_SHARE = 0.02
+export CORE_ASPECT = 1.4
+export CORE_WIDTH =
+export CORE_HEIGHT =
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.0
+export MACRO_ORIENTATIONS = R0 MY
+export LANE_UNITS = u_lane_rx u_lane_tx u_lane_test u_delay_capture u_rx_fifo u_tx_fifo
+export LANE_BAND_DENSITY = 0.56
+export LANE_BAND_MIN = 12
+PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN
+export PIN_LAYER_H = M4
+export PIN_LAYER_V = M5
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# power grid
+export PDN_PIN_LAYER = M6
+export PDN_TOP_LAYER = M6
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+export PDN_M7_PITCH =
+export PDN_BLOCKS =
+
+# scan
+# Chains 0 and 1 take the lane clock's registers, chains 2 to 7 the core clock's.
+export SCAN_CHAINS = lane_clk 2 core_clk 6
+export SCAN_ENABLE = scan_en
+
+# global placement
+export PLACE_DENSITY = 0.62
+
+# detailed placement
+export DPL_MAX_DISPLACEMENT = 20
+export SETUP_SLACK_MARGIN = 20
+
+# equivalence
+export EQUIV_CLOCKS = core_clk lane_clk
+
+# floorplan check
+export UTILIZATION_TOLERANCE = 3
+export SCAN_ENABLE_FANOUT = 64
