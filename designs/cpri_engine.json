@@ -27,7 +27,7 @@
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axil", "+test=reset_lane", "+test=relink", "+test=rtd", "+test=cm_vendor", "+test=map_errors", "+test=loopback_prbs", "+test=contention", "+test=regs"]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/cpri_tb_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_64x28", "cpri_port"],
   "platform": "asap7",
   "flow": {"config": "flow/cpri_engine.mk", "sdc": ["constraints/cpri_engine.func.sdc"]},

@@ -20,7 +20,7 @@
     "instance": "dut.u_port0"
   },
   "spec": "doc/partition.rst",
-  "model": null,
+  "model": "tb/cpri_tb_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_64x28"],
   "platform": "asap7",
   "flow": {"config": "flow/cpri_port.mk", "sdc": ["constraints/cpri_port.func.sdc"]},
