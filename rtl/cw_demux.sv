@@ -43,16 +43,27 @@ module cw_demux (
   end
 
   // queue C&M words per port, head in entry 0
+  logic        stage_valid;
+  logic [1:0]  stage_port;
+  logic [31:0] stage_data;
+  logic        out_valid;
   logic [3:0]            cm_full;
   logic [3:0]            cm_store;
   logic [3:0]            cm_take;
   logic [3:0][2:0]       cm_count;
   logic [3:0][3:0][31:0] cm_entry;
 
+  // Count the words of each port in the staging and output registers too, so that a port never
+  // holds more than four received words in all.
+  logic [3:0][2:0]       cm_held;
+  logic [3:0]            cm_leave;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      cm_full[p] = (cm_count[p] == 3'd4);
-      cm_store[p] = item_cm[p] & (~cm_full[p] | cm_take[p]);
+      cm_held[p] = cm_count[p] + {2'd0, stage_valid & (stage_port == 2'(p))} + {2'd0, out_valid & (cm_rx_port == 2'(p))};
+      cm_leave[p] = out_valid & cm_rx_ready & (cm_rx_port == 2'(p));
+      cm_full[p] = (cm_held[p] >= 3'd4);
+      cm_store[p] = item_cm[p] & (~cm_full[p] | cm_leave[p]);
     end
   end
 
@@ -80,10 +91,6 @@ module cw_demux (
   logic [1:0]  last_port;
   logic        pick_valid;
   logic [1:0]  pick_port;
-  logic        stage_valid;
-  logic [1:0]  stage_port;
-  logic [31:0] stage_data;
-  logic        out_valid;
   logic        out_move;
 
   always_comb begin

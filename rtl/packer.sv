@@ -51,6 +51,8 @@ module packer (
   logic [8:0]  walk_base;
   logic        walk_issue;
   logic        walk_read;
+  logic        clear_busy;
+  logic [5:0]  clear_index;
   logic [1:0]  walk_kind;
   logic        walk_trigger;
   logic        walk_waiting;
@@ -180,7 +182,7 @@ module packer (
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (map_pending_wdata),
+    .wdata (clear_busy ? 28'd0 : map_pending_wdata),
     .rdata (ram_rdata)
   );
 
@@ -191,7 +193,7 @@ module packer (
 
   // Throttle the walk so the entry queue never overflows
   assign walk_inflight = {2'b00, s1_valid} + {2'b00, s2_valid} + {2'b00, s3_valid} + {2'b00, s4_valid};
-  assign walk_issue    = walk_busy && ((entry_level + walk_inflight) < 3'd4);
+  assign walk_issue    = walk_busy && !clear_busy && ((entry_level + walk_inflight) < 3'd4);
   assign walk_read     = walk_issue && (walk_step != 7'd0) && (walk_step != STEP_END);
 
   always_comb begin
@@ -233,8 +235,21 @@ module packer (
     end
   end
 
+  // Clear every map entry after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy  <= 1'b1;
+      clear_index <= 6'd0;
+    end else if (clear_busy) begin
+      clear_index <= clear_index + 6'd1;
+      if (clear_index == 6'd63) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
   // Accept a map access and run it when the walk leaves the macro free
-  assign map_op = map_pending && !walk_read;
+  assign map_op = map_pending && !walk_read && !clear_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,9 +284,9 @@ module packer (
     end
   end
 
-  assign ram_ce   = walk_read || map_op;
-  assign ram_we   = !walk_read && map_pending_write;
-  assign ram_addr = walk_read ? (walk_step[5:0] - 6'd1) : map_pending_index;
+  assign ram_ce   = clear_busy || walk_read || map_op;
+  assign ram_we   = clear_busy || (!walk_read && map_pending_write);
+  assign ram_addr = clear_busy ? clear_index : (walk_read ? (walk_step[5:0] - 6'd1) : map_pending_index);
 
   // Check stage 1: unpack the entry read from the map
   always_ff @(posedge clk) begin

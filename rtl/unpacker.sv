@@ -59,6 +59,8 @@ module unpacker (
   logic [5:0]  access_index;
   logic [27:0] access_wdata;
   logic        access_op;
+  logic        clear_busy;
+  logic [5:0]  clear_index;
   logic        access_read_wait;
 
   // Walk issue
@@ -220,8 +222,21 @@ module unpacker (
     end
   end
 
+  // Clear every map entry after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy  <= 1'b1;
+      clear_index <= 6'd0;
+    end else if (clear_busy) begin
+      clear_index <= clear_index + 6'd1;
+      if (clear_index == 6'd63) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
   // Accept one register bus access at a time
-  assign access_op = access_pending && !walk_read;
+  assign access_op = access_pending && !walk_read && !clear_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,7 +274,7 @@ module unpacker (
   // Issue walk reads while the queue has room for them
   assign walk_in_flight = {3'd0, check1_valid} + {3'd0, check2_valid} + {3'd0, check3_valid}
                           + {3'd0, check4_valid};
-  assign walk_issue     = walk_busy && (queue_count + walk_in_flight < 4'(QUEUE_DEPTH));
+  assign walk_issue     = walk_busy && !clear_busy && (queue_count + walk_in_flight < 4'(QUEUE_DEPTH));
   assign walk_read      = walk_issue && walk_index != WALK_END;
 
   // Walk each frame once the frame before it has begun, so that a map with its first
@@ -290,10 +305,10 @@ module unpacker (
     end
   end
 
-  assign ram_ce    = walk_read || access_op;
-  assign ram_we    = !walk_read && access_write;
-  assign ram_addr  = walk_read ? walk_index[5:0] : access_index;
-  assign ram_wdata = access_wdata;
+  assign ram_ce    = clear_busy || walk_read || access_op;
+  assign ram_we    = clear_busy || (!walk_read && access_write);
+  assign ram_addr  = clear_busy ? clear_index : (walk_read ? walk_index[5:0] : access_index);
+  assign ram_wdata = clear_busy ? 28'd0 : access_wdata;
 
   sram_64x28 u_map (
     .clk   (clk),
