@@ -1,0 +1,191 @@
+# Project checks beside the sign-off
+#
+# make checks runs the checks that the placed design allows, make checks-final those that need the
+# routed layout and the sign-off reports, and make checks-faults each check on its failing case.
+
+include tools/checks.mk
+
+.PHONY: checks checks-final checks-faults check-layout check-utilization check-scan-shift check-control-x \
+  check-ir-split check-flat-timing check-layout-faults check-scan-faults check-control-x-faults check-ir-faults \
+  check-flat-faults
+
+CHECK_LEVELS := cpri_port cpri_engine
+CHECK_DIR := build/checks
+OPENROAD ?= openroad
+
+# Layout stages that write a DEF and a timing report, newest first. The checks take the newest that
+# is built, and the utilization the routed one that sign-off reads.
+LAYOUT_CHECK_STAGES := finish detail_place
+ROUTED_STAGE := finish
+newest_stage = $(firstword $(foreach stage,$(LAYOUT_CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage).def),$(stage))))
+
+# limits that sign-off does not hold
+UTILIZATION_TARGET := 56
+UTILIZATION_TOLERANCE := 3
+SLVT_SHARE_MAX := 28
+BANNED_SHARE_MAX := 4
+HOLD_AREA_MAX := 10
+SETUP_MARGIN_PS := 50
+IR_DROP_TOTAL_PCT := 3.0
+
+# Sequential cells that the kit update bans in SLVT. A clock gate counts, because it holds a latch.
+BANNED_SEQUENTIAL := DFF* SDF* DHL* DLL* ICG*
+HOLD_BUFFER_NAMES := hold*
+
+checks: check-layout check-scan-shift check-control-x
+	@echo "checks passed; make checks-final covers the routed layout and the sign-off reports"
+
+checks-final: check-utilization check-ir-split check-flat-timing
+
+checks-faults: check-layout-faults check-scan-faults check-control-x-faults check-ir-faults check-flat-faults
+
+# show a check's progress and pass only on exit status 0 with its passing line
+define show_verdict
+grep -h -e "^ok" -e "^FAIL" -e "^chain " -e "^missing" -e "PASSED" -e "FAILED" $(2) || tail -20 $(2); \
+  [ $(1) -eq 0 ] && grep -q "PASSED" $(2)
+endef
+
+# pass only when the check failed and its log names every expected fault
+define expect_failure
+grep -h -e "^FAIL" -e "FAILED" $(2) || tail -20 $(2); \
+  if [ $(1) -eq 0 ]; then echo "the check passed its failing case"; exit 1; fi; \
+  for fault in $(3); do grep -q -e "$$fault" $(2) || { echo "the check missed: $$fault"; exit 1; }; done; \
+  echo "the check fails its failing case as it should"
+endef
+
+# layout figures: cell mix, hold buffers and setup margin on the newest layout of each level
+layout_env = DESIGN_NAME=$(1) CHECK_DEF=build/$(1)/$(2).def CHECK_TIMING=build/$(1)/reports/$(2)_timing.txt \
+  ADDITIONAL_LEFS="$(if $(filter cpri_engine,$(1)),build/cpri_port/views/cpri_port.lef)" \
+  UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+  SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) BANNED_SHARE_MAX=$(BANNED_SHARE_MAX) HOLD_AREA_MAX=$(HOLD_AREA_MAX) \
+  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) BANNED_SEQUENTIAL="$(BANNED_SEQUENTIAL)" HOLD_BUFFER_NAMES="$(HOLD_BUFFER_NAMES)"
+
+check-layout: $(foreach level,$(CHECK_LEVELS),check-layout-$(level))
+check-layout-%:
+	@mkdir -p $(CHECK_DIR)
+	@stage=$(call newest_stage,$*); if [ -z "$$stage" ]; then echo "[$*] no layout of $* is built"; exit 1; fi; \
+	  echo "[$*] layout figures of $$stage"; \
+	  $(call layout_env,$*,$${stage}) CHECK_ITEMS="cells timing" $(OPENROAD) -exit scripts/check_layout.tcl \
+	  > $(CHECK_DIR)/layout_$*.log 2>&1; status=$$?; $(call show_verdict,$$status,$(CHECK_DIR)/layout_$*.log)
+
+check-utilization:
+	@mkdir -p $(CHECK_DIR)
+	@echo "[cpri_port] utilization of $(ROUTED_STAGE)"
+	@$(call layout_env,cpri_port,$(ROUTED_STAGE)) CHECK_ITEMS=utilization $(OPENROAD) -exit scripts/check_layout.tcl \
+	  > $(CHECK_DIR)/utilization.log 2>&1; status=$$?; $(call show_verdict,$$status,$(CHECK_DIR)/utilization.log)
+
+check-layout-faults:
+	@mkdir -p $(CHECK_DIR)
+	@echo "[cpri_port] layout figures of a damaged copy"
+	@$(call layout_env,cpri_port,detail_place) CHECK_ITEMS="cells timing" CHECK_TIMING=tests/cases/timing_short.txt \
+	  CHECK_EDIT=tests/cases/layout_faults.tcl $(OPENROAD) -exit scripts/check_layout.tcl \
+	  > $(CHECK_DIR)/layout_faults.log 2>&1; status=$$?; \
+	  $(call expect_failure,$$status,$(CHECK_DIR)/layout_faults.log,"FAIL SLVT" "FAIL banned" "FAIL hold" "FAIL worst setup")
+
+# Scan shift through the stitched netlists. The kit's cell models come in one threshold voltage, so
+# each is renamed for the other two at run time.
+SCAN_STAGE := detail_place
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODEL_DIR := $(CHECK_DIR)/cells
+CELL_MODELS := $(foreach vt,R L SL,$(foreach model,$(notdir $(KIT_CELL_MODELS)),$(CELL_MODEL_DIR)/$(vt)_$(model)))
+MACRO_MODELS := $(wildcard sim/*.sv)
+
+$(CELL_MODEL_DIR)/R_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@cp $< $@
+$(CELL_MODEL_DIR)/L_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+$(CELL_MODEL_DIR)/SL_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# The top's scan inputs take its own chains, then eight of each partition copy in order.
+scan_netlists_cpri_port := build/cpri_port/$(SCAN_STAGE).v
+scan_netlists_cpri_engine := build/cpri_engine/$(SCAN_STAGE).v build/cpri_port/$(SCAN_STAGE).v
+scan_reports_cpri_port := build/cpri_port/reports/scan_chains.txt
+scan_reports_cpri_engine := build/cpri_engine/reports/scan_chains.txt $(foreach copy,0 1 2 3,build/cpri_port/reports/scan_chains.txt)
+
+# scan_shift LEVEL DIR NETLIST: write the testbench for NETLIST and simulate it with the level's netlists
+define scan_shift
+mkdir -p $(2); \
+  tclsh scripts/scan_shift.tcl $(3) $(1) $(2)/scan_shift_tb.sv $(scan_reports_$(1)) > $(2)/testbench.log 2>&1 \
+  || { cat $(2)/testbench.log; exit 1; }; \
+  $(call run_netlist_simulation,scan_shift_tb,$(2)/scan_shift_tb.sv $(3) $(wordlist 2,9,$(scan_netlists_$(1))) \
+    $(CELL_MODELS) $(MACRO_MODELS),$(2)/simulation.log)
+endef
+
+check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
+check-scan-shift-%: $(CELL_MODELS)
+	@echo "[$*] scan shift simulation of $(SCAN_STAGE)"
+	@$(call scan_shift,$*,$(CHECK_DIR)/scan_$*,$(word 1,$(scan_netlists_$*))); status=$$?; \
+	  $(call show_verdict,$$status,$(CHECK_DIR)/scan_$*/simulation.log)
+
+check-scan-faults: $(CELL_MODELS)
+	@echo "[cpri_port] scan shift simulation of a damaged copy"
+	@mkdir -p $(CHECK_DIR)/scan_faults
+	@tclsh tests/cases/scan_faults.tcl build/cpri_port/$(SCAN_STAGE).v build/cpri_port/reports/scan_chains.txt 3 \
+	  $(CHECK_DIR)/scan_faults/netlist.v
+	@$(call scan_shift,cpri_port,$(CHECK_DIR)/scan_faults,$(CHECK_DIR)/scan_faults/netlist.v); status=$$?; \
+	  $(call expect_failure,$$status,$(CHECK_DIR)/scan_faults/simulation.log,"FAIL chain 3 ")
+
+# four-state simulation of the RTL after reset
+check-control-x:
+	@mkdir -p $(CHECK_DIR)/control_x
+	@echo "[cpri_engine] control outputs after reset"
+	@$(call run_rtl_simulation,control_x_tb,scripts/control_x_tb.sv $(VERILOG_FILES) $(MACRO_MODELS),$(CHECK_DIR)/control_x/simulation.log); \
+	  status=$$?; $(call show_verdict,$$status,$(CHECK_DIR)/control_x/simulation.log)
+
+check-control-x-faults:
+	@rm -rf $(CHECK_DIR)/control_x_faults && mkdir -p $(CHECK_DIR)/control_x_faults/rtl
+	@echo "[cpri_engine] control outputs after reset, damaged copy"
+	@cp $(VERILOG_FILES) $(CHECK_DIR)/control_x_faults/rtl/
+	@sed -f tests/cases/control_x_faults.sed rtl/regs.sv > $(CHECK_DIR)/control_x_faults/rtl/regs.sv
+	@! cmp -s rtl/regs.sv $(CHECK_DIR)/control_x_faults/rtl/regs.sv || { echo "the fault matches nothing in rtl/regs.sv"; exit 1; }
+	@$(call run_rtl_simulation,control_x_tb,scripts/control_x_tb.sv $(addprefix $(CHECK_DIR)/control_x_faults/rtl/,$(notdir $(VERILOG_FILES))) \
+	  $(MACRO_MODELS),$(CHECK_DIR)/control_x_faults/simulation.log); status=$$?; \
+	  $(call expect_failure,$$status,$(CHECK_DIR)/control_x_faults/simulation.log,"FAIL s_axil_awready")
+
+# IR-drop split between the levels, from the sign-off reports
+ir_levels = $(foreach level,$(CHECK_LEVELS),$(level) $(1)/$(level)/report.json signoff/$(level).limits.toml)
+
+check-ir-split:
+	@echo "IR-drop split"
+	@tclsh scripts/ir_split.tcl $(IR_DROP_TOTAL_PCT) $(call ir_levels,build/signoff)
+
+check-ir-faults:
+	@mkdir -p $(CHECK_DIR)
+	@echo "IR-drop split of an over-limit case"
+	@tclsh scripts/ir_split.tcl $(IR_DROP_TOTAL_PCT) $(call ir_levels,tests/cases/ir_split) > $(CHECK_DIR)/ir_faults.log 2>&1; \
+	  status=$$?; $(call expect_failure,$$status,$(CHECK_DIR)/ir_faults.log,"FAIL cpri_port" "FAIL sum")
+
+# Flat timing of the top with every partition copy, from the sign-off's final netlists and
+# parasitics, one corner a session. Setup keeps the frozen design's margin at the slow corner.
+FLAT_CORNERS := slow:SS fast:FF
+FLAT_SETUP_MARGIN_slow := $(SETUP_MARGIN_PS)
+FLAT_SETUP_MARGIN_fast := 0
+flat_env = FLAT_CORNER=$(1) LIB_FILES="$(call corner_libs,$(2))" SDC_FILE=constraints/cpri_engine.func.sdc \
+  FLAT_TOP=cpri_engine FLAT_PARTITION=cpri_port FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_$(1)) \
+  FLAT_REPORT=$(CHECK_DIR)/flat_$(1)$(3).txt
+flat_inputs = FLAT_TOP_NETLIST=build/signoff/cpri_engine/layout/final.v \
+  FLAT_TOP_SPEF=build/signoff/cpri_engine/parasitics/$(1).spef \
+  FLAT_PARTITION_NETLIST=build/signoff/cpri_port/layout/final.v \
+  FLAT_PARTITION_SPEF=build/signoff/cpri_port/parasitics/$(1).spef
+
+check-flat-timing: $(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(word 1,$(subst :, ,$(corner))))
+check-flat-timing-%:
+	@mkdir -p $(CHECK_DIR)
+	@echo "[cpri_engine] flat timing at the $* corner"
+	@export $(call flat_env,$*,$(word 2,$(subst :, ,$(filter $*:%,$(FLAT_CORNERS)))),) $(call flat_inputs,$*); \
+	  $(call run_timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_$*.log); status=$$?; \
+	  $(call show_verdict,$$status,$(CHECK_DIR)/flat_$*.log)
+
+# The placed netlists with parasitics that cover one net must fail.
+check-flat-faults:
+	@mkdir -p $(CHECK_DIR)
+	@echo "[cpri_engine] flat timing without parasitics"
+	@export $(call flat_env,slow,SS,_faults) FLAT_TOP_NETLIST=build/cpri_engine/detail_place.v \
+	  FLAT_PARTITION_NETLIST=build/cpri_port/detail_place.v FLAT_TOP_SPEF=tests/cases/flat_timing_unannotated.spef \
+	  FLAT_PARTITION_SPEF=tests/cases/flat_timing_unannotated.spef; \
+	  $(call run_timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_faults.log); status=$$?; \
+	  $(call expect_failure,$$status,$(CHECK_DIR)/flat_faults.log,"drivers have no parasitics")
