@@ -20,10 +20,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep every reset synchronizer whole, so that its test-mode bypass mux stays a cell of its own and
+# case analysis on test_mode blocks the raw reset. Folded into the logic behind it, the mux left the
+# raw reset timed as data into ports and registers.
+set_keep_hierarchy reset_sync
+
 # read the design, partitions as black boxes
 set read_options [list -top $top -ignore_assertions]
 foreach box $::env(SYNTH_BLACKBOXES) { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$::env(VERILOG_FILES)
+set_dont_touch [get_cells -hierarchical -filter "ref_name == reset_sync"]
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
@@ -34,4 +40,4 @@ report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_estimate > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
-write_netlist $results/1_synth.v
+write_netlist -flat -paths $results/1_synth.v
