@@ -21,6 +21,7 @@ corner_libs = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_22
   $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
 KIT_LIBS := $(call corner_libs,SS)
 export LIB_FILES = $(KIT_LIBS) $(BLOCK_LIBS)
+FAST_LIBS = $(call corner_libs,FF) $(BLOCK_FAST_LIBS)
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x28.lef
@@ -35,16 +36,28 @@ export SYNTH_DONT_USE := SDFH*
 export NUM_CORES := 4
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-STAGES := synth floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES := synth floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
 
-.PHONY: all ci $(STAGES) views equivalence early check check-faults FORCE
+.PHONY: all ci signoff $(STAGES) gds image views equivalence early check check-faults FORCE
 FORCE:
 
 # Build every level, partition first. One level goes up to a stage with, for example,
 # make LEVEL=cpri_port global_place.
 all:
-	$(MAKE) LEVEL=cpri_port detail_place views
-	$(MAKE) LEVEL=cpri_engine detail_place
+	$(MAKE) LEVEL=cpri_port gds views image
+	$(MAKE) LEVEL=cpri_engine gds image
+
+# Build both levels to GDS, partition first, and run the sign-off of each level, then the project's
+# own checks. Every step runs even where one before it failed, and the target fails if any did.
+LEVELS := cpri_port cpri_engine
+signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level gds $$([ $$level = cpri_port ] && echo views) image || failed="$$failed $$level:build"; \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level:signoff"; \
+	done; \
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check || failed="$$failed $$level:check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every level signed off and checked"
 
 # The partition is placed, its netlist proved against the RTL, both levels' constraints held to the
 # limits (the partition's on its placed DEF, the top's on its netlist), and the floorplan checked,
@@ -52,6 +65,16 @@ all:
 ci:
 	$(MAKE) LEVEL=cpri_port detail_place views equivalence early check check-faults
 	$(MAKE) LEVEL=cpri_engine synth early
+
+# open tools for the GDS merge, pictures and checks
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+define run_gds_merge
+$(KLAYOUT) -zz -r $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; grep -h "^gds:" $(2) || true
+endef
+define run_image
+QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
 
 ifneq ($(LEVEL),)
 include flow/$(LEVEL).mk
@@ -72,8 +95,11 @@ endef
 layout_env = STAGE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(B)/$(1).odb \
   OUTPUT_DEF=$(if $(filter $(1),$(DEF_STAGES)),$(B)/$(1).def) \
   OUTPUT_NETLIST=$(if $(filter $(1),$(NETLIST_STAGES)),$(B)/$(1).v)
-DEF_STAGES := floorplan scan_stitch detail_place
+DEF_STAGES := floorplan scan_stitch detail_place detail_route
 NETLIST_STAGES := scan_stitch detail_place
+# Stages after the clock tree repair hold, so they time the fast corner too.
+CORNER_STAGES := cts global_route detail_route finish
+layout_env += $(if $(filter $(1),$(CORNER_STAGES)),FAST_LIB_FILES="$(FAST_LIBS)")
 
 synth_SETTINGS := DESIGN_NAME SYNTH_EFFORT SYNTH_BLACKBOXES DONT_USE_CELLS SYNTH_DONT_USE LIB_FILES TECH_LEF SC_LEFS
 floorplan_SETTINGS := SCAN_GROWTH REPAIR_GROWTH TAP_SHARE CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO \
@@ -84,11 +110,18 @@ scan_swap_SETTINGS := SCAN_ENABLE
 global_place_SETTINGS := PLACE_DENSITY
 scan_stitch_SETTINGS := SCAN_CHAINS
 detail_place_SETTINGS := DPL_MAX_DISPLACEMENT SETUP_SLACK_MARGIN
+REPAIR_SETTINGS := DPL_MAX_DISPLACEMENT TIMING_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FAST_LIBS
+cts_SETTINGS := CTS_CLOCK_PORTS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_PIN \
+  CTS_BALANCE_CLOCKS CTS_BALANCE_BUFFER CTS_BALANCE_STEP \
+  SRAM_ADDRESS_PINS $(REPAIR_SETTINGS)
+global_route_SETTINGS := MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT $(REPAIR_SETTINGS)
+detail_route_SETTINGS := MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS DETAIL_ROUTE_ITERATIONS FAST_LIBS
+finish_SETTINGS := FAST_LIBS
 LAYOUT_SETTINGS := DONT_USE_CELLS LIB_FILES TECH_LEF SC_LEFS ADDITIONAL_LEFS NUM_CORES
 LAYOUT_INPUTS := flow/common.tcl $(SDC_FILE) $(wildcard $(FLOW_HOOKS)/*.tcl) $(BLOCK_LEFS) $(BLOCK_LIBS)
 
 synth: $(B)/1_synth.v
-floorplan pdn scan_swap global_place scan_stitch detail_place: %: $(B)/%.odb
+floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish: %: $(B)/%.odb
 
 # synthesis
 $(B)/synth.stamp: $(VERILOG_FILES) tools/synth.tcl $(SDC_FILE) FORCE
@@ -128,19 +161,62 @@ $(B)/detail_place.stamp: $(B)/scan_stitch.odb flow/detail_place.tcl $(LAYOUT_INP
 $(B)/detail_place.odb: $(B)/detail_place.stamp
 	@export $(call layout_env,detail_place,$(B)/scan_stitch.odb); $(call run_layout,flow/detail_place.tcl,$(LOGS)/detail_place.log)
 
-# Partition views from the placed partition, one session for each corner. Their SDC leaves out the
-# port drivers, which would count into every arc, and the derates, which the level above applies.
+$(B)/cts.stamp: $(B)/detail_place.odb flow/cts.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(cts_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/cts.odb: $(B)/cts.stamp
+	@export $(call layout_env,cts,$(B)/detail_place.odb); $(call run_layout,flow/cts.tcl,$(LOGS)/cts.log)
+
+$(B)/global_route.stamp: $(B)/cts.odb flow/global_route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(global_route_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/global_route.odb: $(B)/global_route.stamp
+	@export $(call layout_env,global_route,$(B)/cts.odb); $(call run_layout,flow/global_route.tcl,$(LOGS)/global_route.log)
+
+$(B)/detail_route.stamp: $(B)/global_route.odb flow/detail_route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(detail_route_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/detail_route.odb: $(B)/detail_route.stamp
+	@export $(call layout_env,detail_route,$(B)/global_route.odb); $(call run_layout,flow/detail_route.tcl,$(LOGS)/detail_route.log)
+
+# final database, DEF, netlist and parasitics
+FINAL := $(B)/finish.odb $(B)/finish.def $(B)/finish.v $(B)/finish.spef
+$(B)/finish.stamp: $(B)/detail_route.odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(finish_SETTINGS) $(LAYOUT_SETTINGS))
+$(FINAL) &: $(B)/finish.stamp
+	@export $(call layout_env,finish,$(B)/detail_route.odb) OUTPUT_DEF=$(B)/finish.def OUTPUT_NETLIST=$(B)/finish.v \
+	  OUTPUT_SPEF=$(B)/finish.spef; $(call run_layout,flow/finish.tcl,$(LOGS)/finish.log)
+
+# GDS: the routed DEF with the kit's cell layouts and, at the top, the partition's GDS merged in. The
+# SRAM macros of the kit have no layout and stay as their LEF outlines.
+gds: $(B)/finish.gds
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS)
+$(B)/gds.stamp: $(B)/finish.def flow/merge_gds.py $(BLOCK_GDS) FORCE
+	$(call stamp,GDS_FILES GDS_ALLOW_EMPTY TECH_LEF SC_LEFS ADDITIONAL_LEFS)
+$(B)/finish.gds: $(B)/gds.stamp
+	@echo "[$(LEVEL)] gds"; export DEF_FILE=$(B)/finish.def OUTPUT_GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_FILES="$(GDS_FILES)" LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(ADDITIONAL_LEFS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)"; \
+	  $(call run_gds_merge,flow/merge_gds.py,$(LOGS)/gds.log)
+
+# layout picture for the documents
+image: $(B)/$(LEVEL).png
+$(B)/$(LEVEL).png: $(B)/finish.def flow/image.tcl
+	@echo "[$(LEVEL)] image"; export DEF_FILE=$(B)/finish.def IMAGE=$@ IMAGE_WIDTH=600; \
+	  $(call run_image,flow/image.tcl,$(LOGS)/image.log)
+
+# Partition views from the routed partition and its parasitics, one session for each corner. Their
+# SDC leaves out the port drivers, which would count into every arc, and the derates, which the level
+# above applies.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 VIEWS := $(B)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib)
 views: $(VIEWS)
-$(B)/views.stamp: $(B)/detail_place.odb flow/views.tcl $(LAYOUT_INPUTS) FORCE
+$(B)/views.stamp: $(B)/finish.odb $(B)/finish.spef flow/views.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS) VIEW_CORNERS)
 $(VIEWS) &: $(B)/views.stamp
 	@mkdir -p $(B)/views
 	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(SDC_FILE) > $(B)/views/$(LEVEL).sdc
 	@$(foreach corner,$(VIEW_CORNERS),export SDC_FILE=$(B)/views/$(LEVEL).sdc VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) \
 	  LIB_FILES="$(call corner_libs,$(word 2,$(subst :, ,$(corner))))" VIEW_LEF=$(B)/views/$(LEVEL).lef \
-	  VIEW_LIB=$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib $(call layout_env,views,$(B)/detail_place.odb); \
+	  VIEW_LIB=$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib VIEW_SPEF=$(B)/finish.spef \
+	  $(call layout_env,views,$(B)/finish.odb); \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_$(word 1,$(subst :, ,$(corner))).log);)
 
 build/cpri_port/views/%:
@@ -168,7 +244,6 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 # floorplan and scan check of the placed design, and of a damaged copy that must fail
-OPENROAD ?= openroad
 check_env = DESIGN_NAME=$(LEVEL) CHECK_DEF=$(B)/detail_place.def LIMITS_FILE=signoff/$(LEVEL).limits.toml \
   CHECK_EDIT=$(1)
 check: $(B)/detail_place.def
@@ -183,3 +258,6 @@ check-faults: $(B)/detail_place.def
 	  echo "the check fails the damaged floorplan as it should"
 
 endif
+
+# own checks of the targets that sign-off does not measure
+include flow/checks.mk

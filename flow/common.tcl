@@ -9,12 +9,21 @@ proc flow_hook {name} {
 set_thread_count $::env(NUM_CORES)
 flow_hook session
 
+# Read the slow corner alone, or the slow and the fast corner where the stage repairs hold.
 proc read_libraries {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEFS) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
-  foreach lib $::env(LIB_FILES) { read_liberty $lib }
+  if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+  } else {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+proc timing_corners {} { lmap corner [sta::corners] { $corner name } }
 
 # Read the SDC and fail on any query in it that matches nothing.
 proc read_constraints {} {
@@ -46,6 +55,13 @@ proc load_design {} {
   read_libraries
   read_db $::env(INPUT_DB)
   read_constraints
+}
+
+# A design with its clock trees built: port budgets follow the trees, and the clocks are propagated.
+proc load_clocked_design {} {
+  set ::clock_tree_built 1
+  load_design
+  set_propagated_clock [all_clocks]
 }
 
 proc save_design {} {
@@ -196,6 +212,9 @@ proc check_endpoints {} {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} { set pin [get_ports -quiet $name] }
     if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} continue
+    # Inputs whose bits the logic never reads load nothing once the port budgets follow the tree.
+    set bterm [[block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} continue
     lappend open $name
   }
   if {[llength $open]} {
@@ -216,6 +235,15 @@ proc report_timing_summary {name} {
   puts [format "%s: setup wns %.1f ps tns %.1f ps over all paths" $::env(STAGE) [worst_slack -max] [total_negative_slack -max]]
 }
 
+# setup and hold at every corner, in ps
+proc report_corner_slack {} {
+  foreach corner [timing_corners] {
+    puts [format "%s: %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $::env(STAGE) $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
 proc worst_slack_for {clock} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -path_group $clock]
   if {![llength $paths]} { return 0.0 }
@@ -228,4 +256,51 @@ proc tns_for {clock} {
     set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
   }
   return $total
+}
+
+proc cell_names {} { lmap inst [[block] getInsts] { $inst getName } }
+
+# Count the cells that hold repair added since the names in before, and their share of the cell
+# area, macros left out.
+proc report_hold_cells {stage before} {
+  set known {}
+  foreach name $before { dict set known $name 1 }
+  set hold_area 0.0
+  set cell_area 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![dict exists $known [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr count
+    }
+  }
+  set report [open [report_file ${stage}_hold_cells.txt] w]
+  puts $report "$stage $count $hold_area $cell_area"
+  close $report
+  puts [format "%s: hold repair added %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" $stage $count $hold_area \
+    [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+}
+
+# Insertion delay and skew of each clock at each corner, in the log and in a report
+proc report_clock_tree_summary {stage} {
+  set file [report_file ${stage}_clocks.txt]
+  set report [open $file w]
+  close $report
+  foreach corner [timing_corners] {
+    set report [open $file a]
+    puts $report "corner $corner"
+    close $report
+    report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $file
+    report_clock_skew -corner $corner -digits 1 >> $file
+    report_clock_skew -hold -corner $corner -digits 1 >> $file
+  }
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[string trim $line] ne ""} { puts "$stage clocks: $line" }
+  }
+  close $report
 }

@@ -1,10 +1,13 @@
 # cpri_engine layout settings
 
 export DESIGN_NAME = cpri_engine
+export GDS_ALLOW_EMPTY = fakeram_256x64
 export SDC_FILE = constraints/cpri_engine.func.sdc
 export PARTITION = cpri_port
 BLOCK_LEFS = build/cpri_port/views/cpri_port.lef
 BLOCK_LIBS = build/cpri_port/views/cpri_port_slow.lib
+BLOCK_FAST_LIBS = build/cpri_port/views/cpri_port_fast.lib
+BLOCK_GDS = build/cpri_port/finish.gds
 
 # synthesis
 export SYNTH_EFFORT = medium
@@ -54,6 +57,34 @@ export PLACE_DENSITY = 0.55
 # detailed placement
 export DPL_MAX_DISPLACEMENT = 20
 export SETUP_SLACK_MARGIN = 20
+
+# clock tree
+# Lane clocks go straight from their pins into the partitions and get no tree here. The core tree
+# reaches the partitions' clock pins at the insertion delay that their timing views give.
+export CTS_CLOCK_PORTS = core_clk axil_clk
+export CTS_MAX_SKEW = 25
+export CTS_WIRE_LAYER = M5
+# The register interface's tree is delayed at its root to meet the core tree, because the two are
+# timed as one family.
+export CTS_BALANCE_CLOCKS = axil_clk core_clk
+export CTS_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_BALANCE_STEP = 10
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_PIN = clk
+export SRAM_ADDRESS_PINS = addr_in*
+
+# timing repair after the tree
+export TIMING_SETUP_MARGIN = 50
+export HOLD_SLACK_MARGIN = 5
+export HOLD_BUFFER_PERCENT = 10
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export DETAIL_ROUTE_ITERATIONS = 64
+# Fill takes each threshold voltage, because a gap beside a cell must be filled with the same implant.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) \
+  DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # equivalence
 export EQUIV_CLOCKS = core_clk axil_clk lane0_clk lane1_clk lane2_clk lane3_clk

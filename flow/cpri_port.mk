@@ -1,6 +1,7 @@
 # cpri_port layout settings
 
 export DESIGN_NAME = cpri_port
+export GDS_ALLOW_EMPTY = fakeram_256x64 fakeram7_64x28
 export SDC_FILE = constraints/cpri_port.func.sdc
 
 # synthesis
@@ -23,7 +24,11 @@ export MACRO_ORIENTATIONS = R0 MY
 export LANE_UNITS = u_lane_rx u_lane_tx u_lane_test u_delay_capture u_rx_fifo u_tx_fifo
 export LANE_BAND_DENSITY = 0.56
 export LANE_BAND_MIN = 12
-PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN
+# The band is sized for the lane units but not fenced. A fence by unit name left the logic that
+# synthesis merged across the units outside it, and global routing then overflowed along the
+# band's lower edge over 13% of the die. The SerDes pins on the north edge hold the lane logic there.
+export LANE_BAND_FENCE = 0
+PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE
 export PIN_LAYER_H = M4
 export PIN_LAYER_V = M5
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -51,6 +56,32 @@ export PLACE_DENSITY = 0.62
 # detailed placement
 export DPL_MAX_DISPLACEMENT = 20
 export SETUP_SLACK_MARGIN = 20
+
+# clock tree
+# The partition builds both of its trees; the top balances its own against their insertion delay.
+export CTS_CLOCK_PORTS = core_clk lane_clk
+export CTS_MAX_SKEW = 25
+export CTS_WIRE_LAYER = M5
+export CTS_BALANCE_CLOCKS = 
+export CTS_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_BALANCE_STEP = 10
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_PIN = clk
+export SRAM_ADDRESS_PINS = addr_in*
+
+# timing repair after the tree
+# Hold closes 10 ps beyond zero, because flat timing reads hold inside the partition a few ps worse.
+export TIMING_SETUP_MARGIN = 50
+export HOLD_SLACK_MARGIN = 10
+export HOLD_BUFFER_PERCENT = 10
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export DETAIL_ROUTE_ITERATIONS = 64
+# Fill takes each threshold voltage, because a gap beside a cell must be filled with the same implant.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) \
+  DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # equivalence
 export EQUIV_CLOCKS = core_clk lane_clk

@@ -63,9 +63,45 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Draft: completed from the crossings report once the RTL is final.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
 modes = ["func"]
 reason = "raw resets reach only reset synchronizers"
+
+# lane and core status, controls and handshake toggles, each through sync_bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_lane_test.request", "u_lane_test.acknowledge"]
+reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request and acknowledge toggles into their own sync_bits"
+
+# asynchronous FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.rd_gray", "u_rx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers through sync_bits"
+
+# FIFO words, read behind the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.memory"]
+to = ["u_rx_fifo.out_data"]
+reason = "FIFO words are read only below the write pointer that u_rx_fifo.wr_gray brings across"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.memory"]
+reason = "FIFO words are read only below the write pointer that u_tx_fifo.wr_gray brings across"
+
+# held lane values, taken in the core when the request toggle arrives
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_test.delta", "u_lane_test.delta_valid"]
+to = ["u_lane_test.prbs_error_event", "u_lane_test.prbs_errors"]
+reason = "delta is held from the request toggle until its acknowledge returns; the core adds it when u_lane_test.request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_delay_capture.hold", "u_delay_capture.hold_valid"]
+to = ["u_delay_capture.rtd", "u_delay_capture.rtd_valid"]
+reason = "the round-trip delay is held from the request toggle until its acknowledge returns; the core takes it when u_delay_capture.request arrives"

@@ -76,4 +76,28 @@ proc plan_place {} {
   }
 
   place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
+
+  # Put each north pin straight above the partition pin that it feeds, so that its wire drops
+  # into the partition without a jog in the narrow strip above the row.
+  foreach port {0 1 2 3} { align_north_pins [get_ports "serdes${port}_* lane${port}_clk lane${port}_rst_n"] }
+}
+
+proc align_north_pins {ports} {
+  set top [[block] getDieArea]
+  foreach port $ports {
+    set bterm [[block] findBTerm [get_full_name $port]]
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set target $iterm }
+    }
+    if {$target eq ""} continue
+    set pin [$target getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set width [expr {[$shape xMax] - [$shape xMin]}]
+    set height [expr {[$shape yMax] - [$shape yMin]}]
+    place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
+      -location [list [microns $x] [microns [expr {[$top yMax] - $height / 2}]]] \
+      -pin_size [list [microns $width] [microns $height]] -force_to_die_boundary
+  }
 }

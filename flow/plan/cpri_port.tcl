@@ -26,6 +26,21 @@ proc south_pins {patterns from to} {
     -pin_names [get_ports $patterns]
 }
 
+# fence the lane units into the north band
+proc place_lane_fence {left bottom right top} {
+  set region [odb::dbRegion_create [block] lane_band]
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  set group [odb::dbGroup_create $region lane_units]
+  set members 0
+  foreach inst [[block] getInsts] {
+    if {[lane_cell $inst]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "north band holds $members cells"
+}
+
 proc plan_place {} {
   set core [[block] getCoreArea]
   set left [microns [$core xMin]]
@@ -72,18 +87,12 @@ proc plan_place {} {
     place_macro_at $inst [expr {$right - [macro_width $inst]}] [expr {$south_middle - [macro_height $inst] / 2}] R0
   }
 
-  # keep the lane units in the north band
-  set region [odb::dbRegion_create [block] lane_band]
-  odb::dbBox_create $region [dbu $left] [dbu $band_bottom] [dbu $right] [dbu $top]
-  set group [odb::dbGroup_create $region lane_units]
-  set members 0
-  foreach inst [[block] getInsts] {
-    if {[lane_cell $inst]} {
-      $group addInst $inst
-      incr members
-    }
+  # keep the lane units in the north band, where the fence is asked for
+  if {!$::env(LANE_BAND_FENCE)} {
+    puts "north band left open to the placer"
+  } else {
+    place_lane_fence $left $band_bottom $right $top
   }
-  puts "north band holds $members cells"
 
   # put SerDes pins and the lane clock on the north edge, receive west and transmit east
   set middle [expr {$left + $width / 2}]
