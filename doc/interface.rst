@@ -3,8 +3,8 @@ Interface
 
 This chapter specifies what is seen at the ports and registers of ``cpri_engine``, fully enough to
 verify the engine from its pins. Every figure that a testbench needs is given here once. Times are in
-cycles of the named clock. ``NUM_AXC`` is the number of antenna-carrier (AxC) contexts, 32 unless the
-build sets it otherwise (24 to 48).
+cycles of the named clock. ``NUM_AXC`` is the number of antenna-carrier (AxC) contexts, 24 to 48, and
+``ENGINE_CFG`` reports it. This build has 24.
 
 Ports
 -----

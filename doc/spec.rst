@@ -83,6 +83,10 @@ accepted. Only the top scales with it, in ``axc_ctx`` and the context registers.
 the value on ``axc_limit`` for its map check, so one partition layout serves every build. Carriers
 served grow with ``NUM_AXC``, while the line rate and the bank traffic at full load do not.
 
+This build sets ``NUM_AXC`` to 24, the lowest accepted value. The first synthesis (run 01 in
+``runs/``) gave each partition about 34,000 placed cells, so the four partitions alone pass the
+105,000 placed cells planned for the whole engine, and the smallest top comes nearest that total.
+
 Clocks and resets
 -----------------
 

@@ -1,7 +1,7 @@
 // CPRI link engine
 
 module cpri_engine #(
-  parameter int NUM_AXC = 32
+  parameter int NUM_AXC = 24
 ) (
   // clocks and resets
   input  logic         core_clk,
