@@ -59,12 +59,10 @@ signoff:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check || failed="$$failed $$level:check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every level signed off and checked"
 
-# The partition is placed, its netlist proved against the RTL, both levels' constraints held to the
-# limits (the partition's on its placed DEF, the top's on its netlist), and the floorplan checked,
-# also on a damaged copy that must fail.
+# The landing checks: bench and mutants, the partition placed and proved against the RTL, both
+# levels' constraints held to the limits, and the floorplan and own checks on their damaged cases.
 ci:
-	$(MAKE) LEVEL=cpri_port detail_place views equivalence early check check-faults
-	$(MAKE) LEVEL=cpri_engine synth early
+	bash scripts/ci.sh
 
 # open tools for the GDS merge, pictures and checks
 OPENROAD ?= openroad
