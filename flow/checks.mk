@@ -54,7 +54,7 @@ grep -h -e "^FAIL" -e "FAILED" $(2) || tail -20 $(2); \
 endef
 
 # layout figures: cell mix, hold buffers and setup margin on the newest layout of each level
-layout_env = DESIGN_NAME=$(1) CHECK_DEF=build/$(1)/$(2).def CHECK_TIMING=build/$(1)/reports/$(2)_timing.txt \
+own_layout_env = DESIGN_NAME=$(1) CHECK_DEF=build/$(1)/$(2).def CHECK_TIMING=build/$(1)/reports/$(2)_timing.txt \
   ADDITIONAL_LEFS="$(if $(filter cpri_engine,$(1)),build/cpri_port/views/cpri_port.lef)" \
   UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
   SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) BANNED_SHARE_MAX=$(BANNED_SHARE_MAX) HOLD_AREA_MAX=$(HOLD_AREA_MAX) \
@@ -65,19 +65,19 @@ check-layout-%:
 	@mkdir -p $(CHECK_DIR)
 	@stage=$(call newest_stage,$*); if [ -z "$$stage" ]; then echo "[$*] no layout of $* is built"; exit 1; fi; \
 	  echo "[$*] layout figures of $$stage"; \
-	  $(call layout_env,$*,$${stage}) CHECK_ITEMS="cells timing" $(OPENROAD) -exit scripts/check_layout.tcl \
+	  $(call own_layout_env,$*,$${stage}) CHECK_ITEMS="cells timing" $(OPENROAD) -exit scripts/check_layout.tcl \
 	  > $(CHECK_DIR)/layout_$*.log 2>&1; status=$$?; $(call show_verdict,$$status,$(CHECK_DIR)/layout_$*.log)
 
 check-utilization:
 	@mkdir -p $(CHECK_DIR)
 	@echo "[cpri_port] utilization of $(ROUTED_STAGE)"
-	@$(call layout_env,cpri_port,$(ROUTED_STAGE)) CHECK_ITEMS=utilization $(OPENROAD) -exit scripts/check_layout.tcl \
+	@$(call own_layout_env,cpri_port,$(ROUTED_STAGE)) CHECK_ITEMS=utilization $(OPENROAD) -exit scripts/check_layout.tcl \
 	  > $(CHECK_DIR)/utilization.log 2>&1; status=$$?; $(call show_verdict,$$status,$(CHECK_DIR)/utilization.log)
 
 check-layout-faults:
 	@mkdir -p $(CHECK_DIR)
 	@echo "[cpri_port] layout figures of a damaged copy"
-	@$(call layout_env,cpri_port,detail_place) CHECK_ITEMS="cells timing" CHECK_TIMING=tests/cases/timing_short.txt \
+	@$(call own_layout_env,cpri_port,detail_place) CHECK_ITEMS="cells timing" CHECK_TIMING=tests/cases/timing_short.txt \
 	  CHECK_EDIT=tests/cases/layout_faults.tcl $(OPENROAD) -exit scripts/check_layout.tcl \
 	  > $(CHECK_DIR)/layout_faults.log 2>&1; status=$$?; \
 	  $(call expect_failure,$$status,$(CHECK_DIR)/layout_faults.log,"FAIL SLVT" "FAIL banned" "FAIL hold" "FAIL worst setup")
