@@ -180,11 +180,12 @@ check-flat-timing-%:
 	  $(call run_timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_$*.log); status=$$?; \
 	  $(call show_verdict,$$status,$(CHECK_DIR)/flat_$*.log)
 
-# The placed netlists with parasitics that cover one net must fail.
+# The partition's placed netlist and the top's synthesized one, with parasitics that cover one net,
+# must fail.
 check-flat-faults:
 	@mkdir -p $(CHECK_DIR)
 	@echo "[cpri_engine] flat timing without parasitics"
-	@export $(call flat_env,slow,SS,_faults) FLAT_TOP_NETLIST=build/cpri_engine/detail_place.v \
+	@export $(call flat_env,slow,SS,_faults) FLAT_TOP_NETLIST=build/cpri_engine/1_synth.v \
 	  FLAT_PARTITION_NETLIST=build/cpri_port/detail_place.v FLAT_TOP_SPEF=tests/cases/flat_timing_unannotated.spef \
 	  FLAT_PARTITION_SPEF=tests/cases/flat_timing_unannotated.spef; \
 	  $(call run_timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_faults.log); status=$$?; \
