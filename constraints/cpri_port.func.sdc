@@ -65,9 +65,14 @@ set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # resets
-# Both resets assert asynchronously and reach only reset synchronizers, or their bypass in test mode,
-# so they get a bound of one core cycle in place of an input delay.
+# Both resets assert asynchronously into reset synchronizers, or their bypass in test mode, so they
+# get a bound of one core cycle in place of an input delay.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+# The raw core reset gates each outgoing valid and take after its register, so that no handshake
+# completes once reset is asserted. It must reach the receiver before the first edge one core cycle
+# after its assertion, so these paths are bounded by the core period, the output delay included.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_ports {xrx_valid xtx_req_valid cwrx_valid cwtx_cm_take cwtx_vendor_take cfg_rvalid}]
 # Release is synchronized inside, so the raw resets have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 

@@ -45,18 +45,13 @@ set_output_delay {*}$core -max 5000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # resets
-# In test mode the reset pins drive the registers' resets straight, so the tester times them
-# like data, against both clocks.
-foreach reset {core_rst_n lane_rst_n} {
-  set_input_delay {*}$core -max 5000 [get_ports $reset]
-  set_input_delay {*}$core -min 0 [get_ports $reset]
-  set_input_delay {*}$lane -max 5000 -add_delay [get_ports $reset]
-  set_input_delay {*}$lane -min 0 -add_delay [get_ports $reset]
-}
+# Scan shift runs with both resets released, and in test mode the reset pins drive the registers'
+# resets straight, so they are held inactive here. Their paths are timed in functional mode.
+set_case_analysis 1 [get_ports {core_rst_n lane_rst_n}]
 
 # lane and core crossings
-# The two clocks come from separate tester channels and no chain spans both. The resets that reach
-# both domains take half the cycle outside, so crossings are bounded to one shift cycle.
+# The two clocks come from separate tester channels and no chain spans both, so crossings are
+# bounded to one shift cycle.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks core_clk]
 # As above, from the core side.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]

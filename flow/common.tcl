@@ -74,6 +74,12 @@ proc save_design {} {
 
 proc report_file {name} { file join $::env(REPORTS_DIR) $name }
 
+# a level's setting, or its default where the level leaves it out
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
 proc block {} { ord::get_db_block }
 
 proc microns {dbu} { expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]} }

@@ -28,7 +28,10 @@ export LANE_BAND_MIN = 12
 # synthesis merged across the units outside it, and global routing then overflowed along the
 # band's lower edge over 13% of the die. The SerDes pins on the north edge hold the lane logic there.
 export LANE_BAND_FENCE = 0
-PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE
+# The stage lists of the build do not name the port buffers, the slew margin or the map straps, so
+# they count with the floorplan's settings, and a change to them rebuilds the layout from there.
+PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE \
+  PORT_BUFFER CASE_PORTS SLEW_MARGIN PDN_DENSE_MACROS PDN_DENSE_M5_PITCH
 export PIN_LAYER_H = M4
 export PIN_LAYER_V = M5
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -44,6 +47,11 @@ export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 5.4
 export PDN_M7_PITCH =
 export PDN_BLOCKS =
+# The container maps draw about 3.6 mW each (their clocked read power and the 0.8 mW counted for the
+# array) over 88 um2, and with the core straps alone the grid dropped 1.24% at the receive map.
+# M5 straps at a fifth of the core pitch over each map take it to about 0.6%.
+export PDN_DENSE_MACROS = fakeram7_64x28
+export PDN_DENSE_M5_PITCH = 1.08
 
 # scan
 # Chains 0 and 1 take the lane clock's registers, chains 2 to 7 the core clock's.
@@ -56,6 +64,11 @@ export PLACE_DENSITY = 0.62
 # detailed placement
 export DPL_MAX_DISPLACEMENT = 20
 export SETUP_SLACK_MARGIN = 20
+# Every port that switches gets a buffer of the driver's size at its pin, the scan outputs and the
+# reset-gated valids among them. The scan enable and test mode are held by case analysis in the
+# flow's constraints and switch only on the tester.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export CASE_PORTS = scan_en test_mode
 
 # clock tree
 # The partition builds both of its trees; the top balances its own against their insertion delay.
@@ -71,10 +84,15 @@ export SRAM_CLOCK_PIN = clk
 export SRAM_ADDRESS_PINS = addr_in*
 
 # timing repair after the tree
-# Hold closes 10 ps beyond zero, because flat timing reads hold inside the partition a few ps worse.
+# Hold must read 10 ps beyond zero at sign-off, because flat timing reads hold inside the partition a
+# few ps worse. Repair at global routing aims 10 ps higher, because hold at the fast corner fell by
+# 5 to 11 ps from global routing to sign-off's extraction, most on the scan inputs.
 export TIMING_SETUP_MARGIN = 50
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export HOLD_BUFFER_PERCENT = 10
+# Sign-off's extraction read slew up to 4% above the flow's on routed nets, so repair keeps 10% of
+# each slew limit in hand.
+export SLEW_MARGIN = 10
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

@@ -115,7 +115,7 @@ report_clock_skew -digits 1 > [report_file cts_skew.txt]
 report_clock_latency -digits 1 >> [report_file cts_skew.txt]
 
 # repair slew and load, then setup and hold at both corners
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN 0]
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN)

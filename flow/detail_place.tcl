@@ -5,9 +5,22 @@ source [file join [file dirname [info script]] common.tcl]
 load_design
 flow_hook detail_place
 
+# buffer the ports where the level names a port buffer
+set port_buffer [setting PORT_BUFFER ""]
+if {$port_buffer ne ""} { buffer_ports -inputs -outputs -buffer_cell $port_buffer }
+
 # buffer long and heavy nets, the scan enable among them
 estimate_parasitics -placement
 repair_design -case_ports
+
+# buffer_ports leaves out the inputs under case analysis, which switch in another mode. Each gets
+# its buffer here, after its net is repaired, and keeps it through later repair.
+if {$port_buffer ne ""} {
+  foreach port [setting CASE_PORTS ""] {
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  }
+}
 
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 

@@ -31,10 +31,26 @@ if {$::env(PDN_TOP_LAYER) eq "M7"} {
 # join the SRAMs' M4 supply pins to the straps above them: M5 crosses them on upright macros, M6 on
 # macros turned by a right angle
 set sram_masters [lsort -unique [lmap inst [macros fakeram*] { [$inst getMaster] getName }]]
-if {[llength $sram_masters]} {
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+set dense_masters [setting PDN_DENSE_MACROS ""]
+set upright_masters [lmap master $sram_masters { if {$master in $dense_masters} continue; set master }]
+if {[llength $upright_masters]} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $upright_masters \
     -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
   add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Small macros that draw much current for their area get M5 straps of their own at a finer pitch,
+# because the core straps cross their supply pins too seldom to hold their drop. Each strap joins
+# every M4 supply pin below it and the M6 straps above it.
+if {[llength $dense_masters]} {
+  define_pdn_grid -name sram_dense -voltage_domains CORE -macro -cells $dense_masters \
+    -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+  add_pdn_stripe -grid sram_dense -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_DENSE_M5_PITCH) -offset 0.3
+  add_pdn_connect -grid sram_dense -layers {M4 M5}
+  add_pdn_connect -grid sram_dense -layers {M5 M6}
+}
+
+if {[llength $sram_masters]} {
   define_pdn_grid -name sram_turned -voltage_domains CORE -macro -cells $sram_masters \
     -orient {R90 R270 MXR90 MYR90} -halo [lrepeat 4 $::env(MACRO_HALO)]
   add_pdn_connect -grid sram_turned -layers {M4 M6}

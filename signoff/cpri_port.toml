@@ -63,11 +63,36 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# inputs that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no port register has a field above bit 27; the widest write, a map entry, takes cfg_wdata[27:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["serdes_rx_phase[0]", "serdes_rx_phase[1]"]
+reason = "the phase code counts 1/64 UI and the round-trip delay is reported in 1/16 UI, so delay_capture takes serdes_rx_phase[5:2]"
+
+[[allow]]
+what = "unread_input"
+names = ["tmr_hfn", "tmr_bfn"]
+reason = "the receive alignment reads at the timer's block and basic frame and counts hyperframes itself; HFN and BFN go only into transmitted control words, which take tmr_tx_hfn and tmr_tx_bfn"
+
+# raw resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
+to = ["u_core_reset.stage*", "u_core_reset_lane.stage*", "u_lane_reset.stage*", "u_rx_fifo.u_wr_reset.stage*", "u_rx_fifo.u_rd_reset.stage*", "u_tx_fifo.u_wr_reset.stage*", "u_tx_fifo.u_rd_reset.stage*"]
 modes = ["func"]
-reason = "raw resets reach only reset synchronizers"
+reason = "each raw reset clears its reset synchronizers asynchronously, and they release on their second stage; both FIFO resets take the two raw resets together"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n"]
+to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_rx_fifo.*", "u_lane_rx.*", "u_lane_tx.*", "u_lane_test.*", "u_delay_capture.*", "u_status_sync.*", "u_ctrl_sync.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xtx_req_axc", "xtx_req_tag", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last", "lane_rx_lock_pin", "lane_fifo_toggle"]
+modes = ["func"]
+reason = "these registers reset synchronously from a reset_sync output. Its test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge. The raw core reset also gates the outgoing valids and takes after their registers, which the functional constraints bound to one core cycle"
 
 # lane and core status, controls and handshake toggles, each through sync_bits
 [[crossing]]
