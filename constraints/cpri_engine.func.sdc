@@ -105,8 +105,13 @@ set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # resets
-# Every reset asserts asynchronously and reaches only reset synchronizers, or their bypass in test
-# mode, so it gets a bound of one core cycle in place of an input delay.
+# Every reset asserts asynchronously into reset synchronizers, or their bypass in test mode, so it
+# gets a bound of one core cycle in place of an input delay.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n lane*_rst_n}]
+# The synchronizers' asynchronous clear also gates the register interface's readies and valids at
+# the pins. A reset must reach them before the first axil_clk edge one cycle after its assertion,
+# so these paths get the axil_clk period, from which the output delay is taken as for any output.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}] \
+  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid irq}]
 # Release is synchronized inside, so the raw resets have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n lane*_rst_n}]

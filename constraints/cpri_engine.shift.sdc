@@ -6,6 +6,9 @@
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers, so the reset pins control every register.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset released through shift, so that the reset synchronizers, which are
+# outside the chains, stay released and no reset reaches a register while the chains shift.
+set_case_analysis 1 [get_ports {core_rst_n axil_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}]
 
 # clocks
 # In shift the register interface clock comes from its own tester channel at the shift rate.
@@ -63,16 +66,3 @@ set_input_delay {*}$axil -max 5000 $axil_in
 set_input_delay {*}$axil -min 0 $axil_in
 set_output_delay {*}$axil -max 5000 $axil_out
 set_output_delay {*}$axil -min 0 $axil_out
-
-# resets
-# In test mode the reset pins drive the registers' resets straight, so the tester times them like
-# data against the clock of their domain.
-set_input_delay {*}$core -max 5000 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$axil -max 5000 [get_ports axil_rst_n]
-set_input_delay {*}$axil -min 0 [get_ports axil_rst_n]
-foreach port {0 1 2 3} {
-  set lane [at_mean_arrival lane${port}_clk]
-  set_input_delay {*}$lane -max 5000 [get_ports lane${port}_rst_n]
-  set_input_delay {*}$lane -min 0 [get_ports lane${port}_rst_n]
-}

@@ -1,7 +1,7 @@
 # cpri_engine layout settings
 
 export DESIGN_NAME = cpri_engine
-export GDS_ALLOW_EMPTY = fakeram_256x64
+export GDS_ALLOW_EMPTY = fakeram_256x64 fakeram7_64x28
 export SDC_FILE = constraints/cpri_engine.func.sdc
 export PARTITION = cpri_port
 BLOCK_LEFS = build/cpri_port/views/cpri_port.lef
@@ -15,9 +15,15 @@ export SYNTH_BLACKBOXES = cpri_port
 
 # floorplan
 # The partitions' row sets the width. The banks and the top's own cells, grown by 12% for scan,
-# 16% for repair and the clock tree and 2% for taps, fill 45% of the band below it.
+# 16% for repair and the clock tree and 2% for taps, fill 40% of the band below it. The crossbar
+# runs the width of that band on M2, M4 and M6 alone, and at 45% its horizontal tracks overflowed
+# under the partitions.
 export PARTITION_CHANNEL = 8
-export BAND_UTILIZATION = 45
+# The partitions block M1 to M6, and the SerDes inputs need about two hold buffers each at the
+# top. Rows between the north edge and the partitions take those buffers above their pins; without
+# them the buffers land in the channels, and every SerDes net runs along the die edge to reach one.
+export NORTH_BAND = 6.48
+export BAND_UTILIZATION = 40
 export BAND_MIN = 70
 export BANK_BAND_BOTTOM = 24
 export SCAN_GROWTH = 0.12
@@ -27,7 +33,7 @@ export CORE_WIDTH =
 export CORE_HEIGHT =
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0
-export MACRO_ORIENTATIONS = R0 R270
+export MACRO_ORIENTATIONS = R0
 export PIN_LAYER_H = M4
 export PIN_LAYER_V = M5
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -35,7 +41,7 @@ export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-PLAN_SETTINGS = PARTITION PARTITION_CHANNEL BAND_UTILIZATION BAND_MIN BANK_BAND_BOTTOM
+PLAN_SETTINGS = PARTITION PARTITION_CHANNEL NORTH_BAND BAND_UTILIZATION BAND_MIN BANK_BAND_BOTTOM
 
 # power grid
 # The SoC feeds the top on M7, which joins the partitions' M6 pins.
@@ -52,7 +58,8 @@ export SCAN_CHAINS = axil_clk 1 core_clk 5
 export SCAN_ENABLE = scan_en
 
 # global placement
-export PLACE_DENSITY = 0.55
+# Spread the crossbar's cells, which crowd the horizontal tracks under the partitions at 0.55.
+export PLACE_DENSITY = 0.45
 
 # detailed placement
 export DPL_MAX_DISPLACEMENT = 20

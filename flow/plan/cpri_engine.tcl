@@ -6,7 +6,8 @@ proc partition_size {} {
 }
 
 # The partitions set the width: four in a row with their channels. Below them the banks and the
-# top's own logic fill BAND_UTILIZATION of a band as wide as the row.
+# top's own logic fill BAND_UTILIZATION of a band as wide as the row, and above them a band of rows
+# NORTH_BAND high takes the buffers between the SerDes pins and the partitions.
 proc plan_outline {cell_area macro_area} {
   lassign [partition_size] partition_width partition_height
   set channel $::env(PARTITION_CHANNEL)
@@ -17,7 +18,7 @@ proc plan_outline {cell_area macro_area} {
   set band [expr {max($band, $::env(BAND_MIN))}]
   puts [format "partitions %.1f x %.1f um, band of %.1f um for %.1f um2 of routed cells and %.1f um2 of banks" \
     $partition_width $partition_height $band $routed $bank_area]
-  list $width [expr {$partition_height + $channel + $band}]
+  list $width [expr {$::env(NORTH_BAND) + $partition_height + $channel + $band}]
 }
 
 proc plan_place {} {
@@ -29,30 +30,33 @@ proc plan_place {} {
   set channel $::env(PARTITION_CHANNEL)
   lassign [partition_size] partition_width partition_height
 
-  # put the partitions in a row along the north edge, port 0 west
+  # Put the partitions in a row under the north band, port 0 west. They block M1 to M6, so the
+  # SerDes nets can reach a buffer only in rows that lie between their pins and the partitions.
   set partitions [macros $::env(PARTITION) *]
   set x [expr {$left + $channel}]
+  set row_bottom [expr {$top - $::env(NORTH_BAND) - $partition_height}]
   set port_span {}
   foreach inst $partitions {
-    place_macro_at $inst $x [expr {$top - $partition_height}] R0
+    place_macro_at $inst $x $row_bottom R0
     lassign [$inst getLocation] placed_x
     lappend port_span [microns $placed_x] [expr {[microns $placed_x] + $partition_width}]
     set x [expr {$x + $partition_width + $channel}]
   }
 
-  # Interleave receive and transmit banks in a band below the crossbar logic, turned so that their
-  # pins face north towards the crossbar and the partitions' south pins.
+  # Interleave receive and transmit banks in a band below the crossbar logic, upright with their
+  # pins facing west into the gap beside each bank. The pins are small M4 squares flush with the
+  # edge and 24 nm from the supply stripes, so M4, which runs east to west, can reach them only on
+  # an upright macro; turned to face north they left about 2,400 shorts and spacing faults there.
   set banks {}
   foreach index {0 1 2 3} {
     lappend banks {*}[macros fakeram_256x64 *u_bank_rx$index*] {*}[macros fakeram_256x64 *u_bank_tx$index*]
   }
-  set bank_width [macro_height [lindex $banks 0]]
-  set bank_height [macro_width [lindex $banks 0]]
+  set bank_width [macro_width [lindex $banks 0]]
   set pitch [expr {($right - $left) / [llength $banks]}]
   set y [expr {$bottom + $::env(BANK_BAND_BOTTOM)}]
-  set x [expr {$left + ($pitch - $bank_width) / 2}]
+  set x [expr {$left + $pitch - $bank_width}]
   foreach inst $banks {
-    place_macro_at $inst $x $y R270
+    place_macro_at $inst $x $y R0
     set x [expr {$x + $pitch}]
   }
 
@@ -77,8 +81,8 @@ proc plan_place {} {
 
   place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
 
-  # Put each north pin straight above the partition pin that it feeds, so that its wire drops
-  # into the partition without a jog in the narrow strip above the row.
+  # Put each north pin straight above the partition pin that it feeds, so that its wire and its
+  # buffers stay in the band above that pin.
   foreach port {0 1 2 3} { align_north_pins [get_ports "serdes${port}_* lane${port}_clk lane${port}_rst_n"] }
 }
 
