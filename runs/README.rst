@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run that decided something, with its record beside this file. Setup slack is at SS
+and hold at FF, with 5% derate and the specification's uncertainty; before the clock tree the clocks
+are ideal. Areas are cell area without macros unless the row says otherwise. ``runs/signoff.csv``
+holds the figures of the last recorded sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS / TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - 2711f9d
+     - cpri_port
+     - detail_place
+     - +87.6 / 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,099 um2 synthesized with macros
+   * - 01
+     - 2711f9d
+     - cpri_engine
+     - detail_place
+     - -30.6 / -138.1
+     - not timed
+     - not routed
+     - not routed
+     - 21,559 um2 synthesized with banks
+   * - 02
+     - 452db57
+     - axc_path
+     - synthesis
+     - +1 to +4 (estimate)
+     - not timed
+     - none
+     - none
+     - 101,552, 56,947 and 53,043 cells
+   * - 03
+     - 9a40cbc
+     - cpri_port
+     - GDS, full sign-off
+     - +152.4 / 0
+     - +9.8
+     - 0
+     - 0
+     - 5,953 um2, die 107.8 x 150.1 um
+   * - 03
+     - 9a40cbc
+     - cpri_engine
+     - global route
+     - -40.5 / reset bounds
+     - +8.3
+     - 4,362
+     - not routed
+     - die 472.4 x 287.3 um
+   * - 04
+     - 3fbd783
+     - cpri_port
+     - GDS, full sign-off
+     - about +135 / 0
+     - +9.02
+     - 0
+     - 0
+     - die 107.9 x 150.4 um, 54% utilization by the router's report
+   * - 05
+     - 2be48eb
+     - cpri_engine
+     - bench and mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - 06
+     - 0be6af0
+     - cpri_engine
+     - GDS
+     - +40.5 / 0
+     - +8.3
+     - 0 after detailed routing
+     - 0
+     - die 474.0 x 298.9 um, 65% utilization by the router's report
