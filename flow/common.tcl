@@ -1,4 +1,4 @@
-# Layout flow helpers
+# Layout flow procedures
 
 proc flow_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
