@@ -35,7 +35,7 @@ From the flow's final report::
      - Run 06
    * - Global-route overflow
      - 4,362 (stopped)
-     - 0 after detailed routing
+     - 28 tracks on 27 gcell edges, which detailed routing cleared
    * - Setup at SS
      - -40.5 ps (reset bounds)
      - +40.5 ps on core_clk

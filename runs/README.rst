@@ -87,6 +87,6 @@ holds the figures of the last recorded sign-off run.
      - GDS
      - +40.5 / 0
      - +8.3
-     - 0 after detailed routing
+     - 28
      - 0
      - die 474.0 x 298.9 um, 65% utilization by the router's report
