@@ -90,3 +90,12 @@ holds the figures of the last recorded sign-off run.
      - 28
      - 0
      - die 474.0 x 298.9 um, 65% utilization by the router's report
+   * - 07
+     - 0be6af0
+     - cpri_engine
+     - sign-off, stopped
+     - +37.3 / 0
+     - +7.6
+     - none
+     - not finished
+     - 166,682 cells, 20,735 um2
