@@ -68,6 +68,9 @@ Ports
    * - ``s_axis_tdest[5:0]``
      - in
      - AxC number
+   * - ``s_axis_tuser``
+     - in
+     - Hyperframe mark: the beat's first sample is the AxC's first sample of basic frame 0
    * - ``m_axis_tvalid``, ``m_axis_tready``
      - out, in
      - Received samples
@@ -203,7 +206,9 @@ next basic frame after ``tx_frame`` is set.
 
 Receive: each received block is labelled with its position in the far end's hyperframe and written to
 the receive alignment buffer, and the word of position Q is read when the timer is at position Q +
-``RX_ALIGN_DELAY``. ``RX_ALIGN_DELAY`` must be under 512 blocks. A word read before it was written, or
+``RX_ALIGN_DELAY``. Reading starts at a hyperframe start: after the port enters FRAME_SYNC, the first
+word read is block 0 of basic frame 0 of the read position, and reading stops when the port leaves
+FRAME_SYNC. ``RX_ALIGN_DELAY`` must be under 512 blocks. A word read before it was written, or
 after 512 newer words overwrote it, raises the alignment error and is read as zeros. The receive
 latency beyond the programmed delay is therefore the same on every port and after every relink, which
 ``RX_ALIGN_POS`` makes visible.
@@ -281,8 +286,24 @@ samples.
 Transmit: a beat on ``s_axis`` appends four samples to the context of ``tdest``. A beat for a disabled
 context, for ``tdest`` at or above ``NUM_AXC``, or for a context without room for four samples is
 accepted, dropped and counted in ``DROP_COUNT``, so it never stalls the stream. Each basic frame takes
-the context's next samples for its containers, in order. A context with too few samples gives zeros
-for the missing ones and counts a transmit underflow.
+the context's next samples for its containers, in order.
+
+A transmit context is either waiting or running, and its samples are placed in the hyperframe by the
+mark on ``s_axis_tuser``. You set the mark on the beat whose first sample is the AxC's first sample of
+basic frame 0, so the mark comes every 64 n beats for an AxC with n samples a basic frame. Enabling a
+context empties it and makes it wait.
+
+- A waiting context drops every beat without the mark, and counts it in ``DROP_COUNT``. A marked beat
+  is stored, together with the beats after it.
+- A waiting context gives zeros for its containers without counting an underflow. Once a marked beat
+  is stored, the first container of the AxC in the next basic frame 0 that the packer prepares takes
+  the marked beat's first sample, and the context runs from there.
+- A running context takes its samples in order. If it has too few samples for a container, it gives
+  zeros for the missing ones, counts one transmit underflow, empties and waits. A beat that finds a
+  running context without room is dropped and counted, and the context empties and waits.
+
+A lost or late beat therefore costs the samples up to the next mark, and every later sample is sent in
+the basic frame it was meant for. ``TX_FILL`` shows whether a context runs.
 
 Receive: samples taken from the link in FRAME_SYNC are appended to the receive context of their AxC.
 When a context holds four or more samples, a beat of four samples in arrival order is offered on
@@ -290,6 +311,11 @@ When a context holds four or more samples, a beat of four samples in arrival ord
 in an order that is not specified, while the samples of one AxC stay in order. A sample for a full or
 disabled context, or one whose word finds the write queue of its bank full, is dropped and counted as
 a receive overflow.
+
+The samples of a hyperframe always start a beat. A receive context that takes its first sample of
+basic frame 0 while it holds one to three samples of an unfinished beat discards those samples, without
+counting them. Such a partial beat is left behind by a link that dropped, by an overflow, or by a port
+that enabled the context in the middle of a hyperframe.
 
 Enabling a context (``enable`` from 0 to 1) empties it. Its region must not overlap another enabled
 context's region of the same direction; where regions overlap, the samples read are not specified.
@@ -319,10 +345,13 @@ Resets
        and every FIFO between core and lane. During the reset a lane that was in IDLE or FRAME_TX sends
        idle blocks, and a lane in OFF stays there. After it the cleared ``PORT_CTRL`` takes every lane
        to OFF. ``s_axis_tready``, ``cm_tx_ready``, ``m_axis_tvalid`` and ``cm_rx_valid`` are low, and
-       the register interface accepts no request.
+       the register interface accepts no request. An access already accepted and not yet answered is
+       answered with SLVERR (a read returns 0).
    * - ``axil_rst_n``
      - Holds every ``s_axil_*ready`` and ``*valid`` output low and ``irq`` low. A transaction in progress
-       is abandoned. The configuration is kept and the core side keeps running.
+       is abandoned. The configuration is kept and the core side keeps running, and it sees no request
+       that was not made: the handshake between the two domains is reset from either pin, so a reset of
+       one side alone neither repeats nor invents an access.
    * - ``lane<p>_rst_n``
      - Takes port p to UNSYNC and its transmit state to OFF, and empties both of its FIFOs. The other
        ports keep running. When the reset ends the transmit state follows ``PORT_CTRL`` again: IDLE,
@@ -422,7 +451,7 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
    * - 0x100C + 16a
      - ``TX_FILL[a]``
      - RO
-     - [15:0] samples held; [23:16] underflows, saturating at 255
+     - [15:0] samples held; [23:16] underflows, saturating at 255; [24] running
 
 .. list-table:: Port registers, at 0x4000 + 0x1000 p plus the offset
    :header-rows: 1

@@ -42,13 +42,15 @@ All on ``core_clk``.
    * - ``core_clk``, ``core_rst_n``
      - in
      - Core clock and the engine's core reset
-   * - ``xrx_valid``, ``xrx_axc[5:0]``, ``xrx_data[31:0]``
+   * - ``xrx_valid``, ``xrx_axc[5:0]``, ``xrx_data[31:0]``, ``xrx_frame0``
      - out
-     - One received sample a cycle at most, in link order, 16-bit I in [15:0] and Q in [31:16]
-   * - ``xtx_req_valid``, ``xtx_req_axc[5:0]``, ``xtx_req_tag[3:0]``
+     - One received sample a cycle at most, in link order, 16-bit I in [15:0] and Q in [31:16];
+       ``xrx_frame0`` is set on the samples of basic frame 0
+   * - ``xtx_req_valid``, ``xtx_req_axc[5:0]``, ``xtx_req_tag[3:0]``, ``xtx_req_frame0``
      - out
      - Request for the next sample of transmit context ``xtx_req_axc``; one a cycle at most, never
-       stalled, at most 16 outstanding with distinct tags
+       stalled, at most 16 outstanding with distinct tags; ``xtx_req_frame0`` is set on the requests
+       for basic frame 0
    * - ``xtx_rsp_valid``, ``xtx_rsp_tag[3:0]``, ``xtx_rsp_data[31:0]``
      - in
      - The requested sample, in any order; zero for an empty context
