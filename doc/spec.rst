@@ -199,15 +199,21 @@ The block-lock shifter over 66 offsets, the funnel shifters of the packer and un
 arbiters are the deep logic and are pipelined from the start. Constraints are written in ps and fF,
 the units of the ASAP7 libraries.
 
+The packer walks the map of basic frame X + 1 when the timer reaches block 0 of basic frame X, so it
+has a whole basic frame (260 cycles) to fetch at most 180 samples, whatever the container width. It
+requests one sample a cycle at most, each with a 4-bit tag, and keeps up to 16 requests outstanding.
 From the edge at which a transmit bank samples its address to the register that captures the sample
 inside a partition is exactly 7 core cycles on every bank and port pair without contention. The seven
 registers are the bank output register, the crossbar select register, three repeater registers
 across the top, the top's output register at the partition pins and the partition's input register.
-Short paths keep all seven. Each transmit bank serves the four ports round robin with one outstanding
-request each, so contention adds at most 3 cycles. The packer therefore issues its requests 10 cycles
-ahead and writes each returned word into the transmit alignment buffer by its address, so that early
-and reordered words are harmless. Port accesses have priority over the stream side, which queues per
-bank, so that a beat never waits for two banks at once.
+Short paths keep all seven. Each bank serves the four ports round robin and queues the stream side's
+writes behind them, so a round trip takes about 12 cycles with contention and a port can sustain more
+than one sample a cycle, against 0.69 at full load.
+
+The four banks are arbitrated apart, so samples return in any order. The packer holds each return in a
+16-slot reorder buffer by its tag and retires the slots in request order into its funnel shifter, which
+writes only complete 64-bit words into the transmit alignment buffer. A line word that takes parts of
+two samples, as with 15-bit and 12-bit components, is therefore always assembled in line order.
 
 .. table:: Port budgets of the top
 
@@ -275,11 +281,15 @@ to M6.
 Floorplan of the top
 --------------------
 
-The top places the four partitions in a row along its north edge with channels of at most 10 um, which
-sets the die width at about 390 um. Each port's SerDes pins and lane clock are on the north edge above
-its partition. Below the partitions lies a band of the eight bank macros, receive and transmit
-interleaved, turned so that their pin sides face north. The crossbar logic sits between the bank pins
-and the partition pins, with each bank's address and data registers beside its pin edge. Because every
+The top places the four partitions in a row with channels of at most 10 um, which sets the die width
+at about 480 um with the measured partition. A band of rows 6.48 um high lies between the partitions and
+the north edge. Each port's SerDes pins and lane clock are on the north edge above its partition, and
+the band takes the SerDes inputs' hold buffers over their pins; without it they landed in the channels
+and every SerDes net ran along the die edge (run 06). Below the partitions lies a band of the eight bank
+macros, receive and transmit interleaved, upright with their pin sides facing west into the gap beside
+each bank. Turned to face north, their M4 pin squares stood 24 nm from the supply stripes and left
+about 2,400 shorts and spacing faults. The crossbar logic sits between the bank pins and the partition
+pins, with each bank's address and data registers beside its pin edge. Because every
 context is striped over all four banks of its direction, each port reaches every bank and the crossbar
 spans the whole width. The stream, C&M, frame pulse, AXI4-Lite, scan and ``core_clk`` pins are on the
 south edge. The top routes on M1 to M7. The die is about 390 x 210 um as a plan value and is re-derived

@@ -217,14 +217,19 @@ if {$design eq "cpri_port"} {
   set south [expect_pins {xrx_* xtx_* cwrx_* cwtx_* tmr_* cfg_* axc_limit* core_clk core_rst_n scan_* test_mode} south]
   if {$north + $south != $all_pins} { fault "[expr {$all_pins - $north - $south}] pins belong to no edge group" }
 } else {
-  # partitions in a row along the north edge, channels at most the limit
+  # partitions in a row below the north band, channels at most the limit
   set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
     [lmap inst $macros { if {[[$inst getMaster] getName] eq $::env(PARTITION)} { set inst } else continue }]]
   if {[llength $partitions] != 4} { fault "4 partitions expected, [llength $partitions] found" }
   set previous ""
   foreach inst $partitions {
     set box [$inst getBBox]
-    if {$core_top - [microns [$box yMax]] > 0.5} { fault "[$inst getName] stands off the north edge" }
+    set band [expr {$core_top - [microns [$box yMax]]}]
+    if {abs($band - $::env(NORTH_BAND)) > 0.5} {
+      fault [format "%s stands %.2f um below the north edge, not %s" [$inst getName] $band $::env(NORTH_BAND)]
+    } else {
+      pass [format "%s stands %.2f um below the north edge" [$inst getName] $band]
+    }
     if {[$inst getOrient] ne "R0"} { fault "[$inst getName] is turned [$inst getOrient]" }
     if {$previous ne ""} {
       set channel [expr {[microns [$box xMin]] - [microns [[$previous getBBox] xMax]]}]
@@ -237,10 +242,10 @@ if {$design eq "cpri_port"} {
     set previous $inst
   }
 
-  # banks below the partitions, pins facing north towards the crossbar
+  # banks below the partitions, pins facing west into the channel beside each
   foreach index {0 1 2 3} {
-    expect_macro *u_bank_rx$index* fakeram_256x64 1 north ""
-    expect_macro *u_bank_tx$index* fakeram_256x64 1 north ""
+    expect_macro *u_bank_rx$index* fakeram_256x64 1 west ""
+    expect_macro *u_bank_tx$index* fakeram_256x64 1 west ""
   }
 
   # pins: each port's SerDes pins and lane clock above its partition, all else south
