@@ -41,7 +41,8 @@ export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-PLAN_SETTINGS = PARTITION PARTITION_CHANNEL NORTH_BAND BAND_UTILIZATION BAND_MIN BANK_BAND_BOTTOM
+PLAN_SETTINGS = PARTITION PARTITION_CHANNEL NORTH_BAND BAND_UTILIZATION BAND_MIN BANK_BAND_BOTTOM \
+  PORT_BUFFER CASE_PORTS SLEW_MARGIN
 
 # power grid
 # The SoC feeds the top on M7, which joins the partitions' M6 pins.
@@ -64,6 +65,10 @@ export PLACE_DENSITY = 0.45
 # detailed placement
 export DPL_MAX_DISPLACEMENT = 20
 export SETUP_SLACK_MARGIN = 20
+# Every port that switches gets a buffer of the driver's size at its pin, as in the partition. The
+# scan enable and test mode are held by case analysis in the flow and get theirs after repair.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export CASE_PORTS = scan_en test_mode
 
 # clock tree
 # Lane clocks go straight from their pins into the partitions and get no tree here. The core tree
@@ -78,6 +83,10 @@ export CTS_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_BALANCE_STEP = 10
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Smaller leaf clusters than the tree builder's own: with those, 57 register clock pins read 63 ps of
+# slew at TT against the limit of 60 ps (run 07).
+export CTS_CLUSTER_SIZE = 14
+export CTS_CLUSTER_DIAMETER = 35
 export SRAM_CLOCK_PIN = clk
 export SRAM_ADDRESS_PINS = addr_in*
 
@@ -85,6 +94,9 @@ export SRAM_ADDRESS_PINS = addr_in*
 export TIMING_SETUP_MARGIN = 50
 export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 10
+# Sign-off's extraction read slew up to 4% above the flow's on routed nets, so repair keeps 10% of
+# each slew limit in hand.
+export SLEW_MARGIN = 10
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

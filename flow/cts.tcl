@@ -28,8 +28,9 @@ proc driving_register {net} {
   return ""
 }
 
-# the register nearest to a pin among those whose clock net is driven by a cell of the tree
-proc nearest_register {iterm} {
+# the register nearest to a pin among those whose clock net is driven by a cell of the tree and is
+# not yet taken
+proc nearest_register {iterm {taken {}}} {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
@@ -38,6 +39,7 @@ proc nearest_register {iterm} {
     if {[$master isBlock] || ![$master isSequential]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [llength [[$clock getNet] getBTerms]]} continue
+    if {[$clock getNet] in $taken} continue
     lassign [$inst getLocation] inst_x inst_y
     set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
     if {$distance < $best_distance} {
@@ -60,11 +62,17 @@ foreach inst [macros fakeram*] {
 # build the trees of the level's own clocks
 set clock_nets {}
 foreach port $::env(CTS_CLOCK_PORTS) { lappend clock_nets [get_nets -of_objects [get_ports $port]] }
+set cluster_args {}
+if {[setting CTS_CLUSTER_SIZE ""] ne ""} {
+  lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}$cluster_args
 
 # Hang each SRAM on the leaf net of the register that drives its address, so that it is clocked at
-# that register's latency, or else on the leaf net of the register nearest to its clock pin.
+# that register's latency, or else on the leaf net of the register nearest to its clock pin. A leaf
+# takes one SRAM at most: two receive alignment macros on one leaf took its slew to 74 ps at TT.
+set sram_leaves {}
 foreach {inst net} $sram_clocks {
   set register ""
   foreach iterm [$inst getITerms] {
@@ -73,8 +81,11 @@ foreach {inst net} $sram_clocks {
     if {$register ne ""} break
   }
   set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  if {$register eq ""} { set register [nearest_register $pin] }
+  if {$register eq "" || [[$register findITerm CLK] getNet] in $sram_leaves} {
+    set register [nearest_register $pin $sram_leaves]
+  }
   set leaf [[$register findITerm CLK] getNet]
+  lappend sram_leaves $leaf
   $pin connect $leaf
   puts "sram [$inst getName]: clocked from [$leaf getName] with [$register getName]"
 }
