@@ -54,16 +54,15 @@ module cw_demux (
   logic [3:0][3:0][31:0] cm_entry;
 
   // Count the words of each port in the staging and output registers too, so that a port never
-  // holds more than four received words in all.
+  // holds more than four received words in all. A word that leaves in the same cycle does not make
+  // room yet, which keeps cm_rx_ready off the queue's write enables.
   logic [3:0][2:0]       cm_held;
-  logic [3:0]            cm_leave;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       cm_held[p] = cm_count[p] + {2'd0, stage_valid & (stage_port == 2'(p))} + {2'd0, out_valid & (cm_rx_port == 2'(p))};
-      cm_leave[p] = out_valid & cm_rx_ready & (cm_rx_port == 2'(p));
       cm_full[p] = (cm_held[p] >= 3'd4);
-      cm_store[p] = item_cm[p] & (~cm_full[p] | cm_leave[p]);
+      cm_store[p] = item_cm[p] & ~cm_full[p];
     end
   end
 
