@@ -168,15 +168,16 @@ flat_env = FLAT_CORNER=$(1) LIB_FILES="$(call corner_libs,$(2))" SDC_FILE=constr
   FLAT_TOP=cpri_engine FLAT_PARTITION=cpri_port FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_$(1)) \
   FLAT_REPORT=$(CHECK_DIR)/flat_$(1)$(3).txt
 flat_inputs = FLAT_TOP_NETLIST=build/signoff/cpri_engine/layout/final.v \
-  FLAT_TOP_SPEF=build/signoff/cpri_engine/parasitics/$(1).spef \
+  FLAT_TOP_SPEF=build/signoff/cpri_engine/parasitics/$(2).spef \
   FLAT_PARTITION_NETLIST=build/signoff/cpri_port/layout/final.v \
-  FLAT_PARTITION_SPEF=build/signoff/cpri_port/parasitics/$(1).spef
+  FLAT_PARTITION_SPEF=build/signoff/cpri_port/parasitics/$(2).spef
 
 check-flat-timing: $(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(word 1,$(subst :, ,$(corner))))
 check-flat-timing-%:
 	@mkdir -p $(CHECK_DIR)
 	@echo "[cpri_engine] flat timing at the $* corner"
-	@export $(call flat_env,$*,$(word 2,$(subst :, ,$(filter $*:%,$(FLAT_CORNERS)))),) $(call flat_inputs,$*); \
+	@export $(call flat_env,$*,$(word 2,$(subst :, ,$(filter $*:%,$(FLAT_CORNERS)))),) \
+	  $(call flat_inputs,$*,$(word 2,$(subst :, ,$(filter $*:%,$(FLAT_CORNERS))))); \
 	  $(call run_timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_$*.log); status=$$?; \
 	  $(call show_verdict,$$status,$(CHECK_DIR)/flat_$*.log)
 

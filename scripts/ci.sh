@@ -24,8 +24,8 @@ run_step() {
 
 mkdir -p build/ci
 
-# Bench, mutants and the locked limits on the sources
-run_step bench signoff run signoff/cpri_engine.toml --only lock,design,bench,mutants
+# Bench, coverage, mutants and the locked limits on the sources
+run_step bench signoff run signoff/cpri_engine.toml --only lock,design,bench,coverage,mutants
 run_step partition-lock signoff run signoff/cpri_port.toml --only lock,design
 
 # Partition flow through placement, its checks and the proof against the RTL
