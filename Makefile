@@ -48,7 +48,8 @@ all:
 	$(MAKE) LEVEL=cpri_engine gds image
 
 # Build both levels to GDS, partition first, and run the sign-off of each level, then the project's
-# own checks. Every step runs even where one before it failed, and the target fails if any did.
+# own checks on the placed and the routed layouts. Every step runs even where one before it failed,
+# and the target fails if any did.
 LEVELS := cpri_port cpri_engine
 signoff:
 	@failed=""; \
@@ -57,6 +58,8 @@ signoff:
 	  signoff run signoff/$$level.toml || failed="$$failed $$level:signoff"; \
 	done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check || failed="$$failed $$level:check"; done; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) checks-final || failed="$$failed checks-final"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every level signed off and checked"
 
 # The landing checks: bench and mutants, the partition placed and proved against the RTL, both
