@@ -100,9 +100,10 @@ $(CELL_MODEL_DIR)/SL_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# The top's scan inputs take its own chains, then eight of each partition copy in order.
-scan_netlists_cpri_port := build/cpri_port/$(SCAN_STAGE).v
-scan_netlists_cpri_engine := build/cpri_engine/$(SCAN_STAGE).v build/cpri_port/$(SCAN_STAGE).v
+# The top's scan inputs take its own chains, then eight of each partition copy in order. Each level's
+# chains are shifted through its newest netlist, the routed one once it is built.
+scan_netlists_cpri_port = build/cpri_port/$(call newest_stage,cpri_port).v
+scan_netlists_cpri_engine = build/cpri_engine/$(call newest_stage,cpri_engine).v build/cpri_port/$(call newest_stage,cpri_port).v
 scan_reports_cpri_port := build/cpri_port/reports/scan_chains.txt
 scan_reports_cpri_engine := build/cpri_engine/reports/scan_chains.txt $(foreach copy,0 1 2 3,build/cpri_port/reports/scan_chains.txt)
 
@@ -117,7 +118,7 @@ endef
 
 check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
 check-scan-shift-%: $(CELL_MODELS)
-	@echo "[$*] scan shift simulation of $(SCAN_STAGE)"
+	@echo "[$*] scan shift simulation of $(scan_netlists_$*)"
 	@$(call scan_shift,$*,$(CHECK_DIR)/scan_$*,$(word 1,$(scan_netlists_$*))); status=$$?; \
 	  $(call show_verdict,$$status,$(CHECK_DIR)/scan_$*/simulation.log)
 
