@@ -66,8 +66,10 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # resets
 # Both resets assert asynchronously into reset synchronizers, or their bypass in test mode, so they
-# get a bound of one core cycle in place of an input delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+# get a bound of one core cycle in place of an input delay. The top's bound of 1,000 ps starts at its
+# own pin, and its wiring to the farthest partition took up to 70 ps in flat timing, so the partition
+# keeps 850 ps of it.
+set_max_delay 850 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
 # The raw core reset gates each outgoing valid and take after its register, so that no handshake
 # completes once reset is asserted. It must reach the receiver before the first edge one core cycle
 # after its assertion, so these paths are bounded by the core period, the output delay included.

@@ -91,8 +91,10 @@ export SRAM_CLOCK_PIN = clk
 export SRAM_ADDRESS_PINS = addr_in*
 
 # timing repair after the tree
+# Flat timing read the SerDes inputs' hold 8 ps worse than the top on the partition's views, down to
+# -0.5 ps at FF (run 08), so the top repairs hold with 15 ps in hand.
 export TIMING_SETUP_MARGIN = 50
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 10
 # Sign-off's extraction read slew up to 4% above the flow's on routed nets, so repair keeps 10% of
 # each slew limit in hand.

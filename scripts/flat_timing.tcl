@@ -52,22 +52,50 @@ foreach instance $partitions {
   read_spef -path $instance $partition_spef
 }
 
-# Fail on a net that no parasitics cover, which would be timed as if it had no wire.
-report_parasitic_annotation > $report_file
+# Fail on a loaded net that no parasitics cover, which would be timed as if it had no wire. A driver
+# whose net has no load, such as an unused carry output, has nothing to annotate.
+report_parasitic_annotation -report_unannotated > $report_file
 set annotation [open $report_file]
 set text [read $annotation]
 close $annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { stop "unread annotation report: $text" }
-if {$unannotated} { stop "$unannotated drivers have no parasitics at the $corner corner" }
-regexp {Found (\d+) partially unannotated drivers} $text -> partial
-puts "parasitics: every driver annotated, [expr {[info exists partial] ? $partial : 0}] partially"
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially} $text -> unannotated names partial]} {
+  stop "unread annotation report: [string range $text 0 400]"
+}
+set names [string trim $names]
+if {[llength $names] != $unannotated} { stop "the annotation report lists [llength $names] of $unannotated drivers" }
+set loaded {}
+foreach name $names {
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} { set driver [get_ports -quiet $name] }
+  if {![llength $driver]} { stop "unannotated driver $name is neither a pin nor a port" }
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net]} continue
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} { lappend loaded $name }
+}
+if {[llength $loaded]} {
+  stop "[llength $loaded] loaded drivers have no parasitics at the $corner corner, first [lrange $loaded 0 4]"
+}
+puts "parasitics: every loaded driver annotated, $partial partially; [llength $names] drivers without a load"
 
-# Worst setup and hold of the paths through each partition's pins. A path that starts and ends in
-# the top but passes a partition pin also counts.
+# Worst setup and hold of the paths through each partition's functional pins. A path that starts and
+# ends in the top but passes a partition pin also counts. The scan pins are left out: the library's
+# scan input arcs hold whatever the scan enable, and the chains are timed in shift mode at each level.
+proc functional_pins {instance} {
+  set pins {}
+  foreach pin [get_pins $instance/*] {
+    set name [string range [get_full_name $pin] [string length $instance/] end]
+    if {[string match scan_* $name] || $name eq "test_mode"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
 set faults 0
 set summary {}
 foreach instance $partitions {
-  set pins [get_pins $instance/*]
+  set pins [functional_pins $instance]
   foreach {check delay limit} [list setup max $margin hold min 0] {
     set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} { stop "no $check path crosses the pins of $instance" }
@@ -92,7 +120,7 @@ puts $report "Flat timing at the $corner corner\n"
 puts $report [join $summary \n]
 close $report
 foreach instance $partitions {
-  report_checks -through [get_pins $instance/*] -path_delay min_max -format full_clock_expanded -digits 1 >> $report_file
+  report_checks -through [functional_pins $instance] -path_delay min_max -format full_clock_expanded -digits 1 >> $report_file
 }
 
 if {$faults} { stop "$faults crossings below their limit at the $corner corner" }
