@@ -99,3 +99,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - not finished
      - 166,682 cells, 20,735 um2
+   * - 08
+     - 9316dfe
+     - both, flat
+     - flat timing, scan shift
+     - -20.5 (reset bound, port 3)
+     - -0.5 (SerDes input, port 0)
+     - none
+     - none
+     - layouts of runs 04 and 06
