@@ -108,3 +108,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - none
      - layouts of runs 04 and 06
+   * - 09
+     - a869ac0
+     - cpri_engine
+     - full sign-off, FAIL
+     - +37.3 / 0
+     - +7.6
+     - none
+     - 8 (M4.S.2)
+     - 166,682 cells, 20,735 um2
