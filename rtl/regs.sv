@@ -152,6 +152,8 @@ module regs #(
   logic        pick_read;
   logic        take_write;
   logic        take_read;
+  logic        cut_write;
+  logic        cut_read;
   logic        bad_strobe;
 
   logic        req_toggle;
@@ -197,11 +199,16 @@ module regs #(
   assign pick_read = read_waiting & (~write_waiting | ~prefer_write);
   assign take_write = (bus_state == BUS_IDLE) & link_axil_rst_n & pick_write;
   assign take_read = (bus_state == BUS_IDLE) & link_axil_rst_n & pick_read;
+
+  // An access accepted at the pins but not yet issued when the core is reset is answered SLVERR,
+  // rather than carried out once the core comes back.
+  assign cut_write = (bus_state == BUS_IDLE) & ~link_axil_rst_n & pick_write;
+  assign cut_read = (bus_state == BUS_IDLE) & ~link_axil_rst_n & pick_read;
   assign bad_strobe = (w_strb != 4'b1111);
 
-  assign aw_held_next = (aw_held & ~take_write) | aw_accept;
-  assign w_held_next = (w_held & ~take_write) | w_accept;
-  assign ar_held_next = (ar_held & ~take_read) | ar_accept;
+  assign aw_held_next = (aw_held & ~(take_write | cut_write)) | aw_accept;
+  assign w_held_next = (w_held & ~(take_write | cut_write)) | w_accept;
+  assign ar_held_next = (ar_held & ~(take_read | cut_read)) | ar_accept;
 
   // hold one address and one data beat of each kind
   always_ff @(posedge axil_clk) begin
@@ -263,6 +270,19 @@ module regs #(
             prefer_write <= 1'b1;
             bus_write    <= 1'b0;
             bus_state    <= BUS_WAIT;
+          end else if (cut_write) begin
+            prefer_write <= 1'b0;
+            bus_write    <= 1'b1;
+            bus_state    <= BUS_BRESP;
+            bvalid_q     <= 1'b1;
+            bresp_q      <= RESP_SLVERR;
+          end else if (cut_read) begin
+            prefer_write <= 1'b1;
+            bus_write    <= 1'b0;
+            bus_state    <= BUS_RRESP;
+            rvalid_q     <= 1'b1;
+            rdata_q      <= '0;
+            rresp_q      <= RESP_SLVERR;
           end
         end
         BUS_WAIT: begin
