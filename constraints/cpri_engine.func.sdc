@@ -51,7 +51,7 @@ foreach port {0 1 2 3} {
 }
 
 # baseband streams
-set stream_in [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] m_axis_tready}]
+set stream_in [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser m_axis_tready}]
 set stream_out [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tdest[*]}]
 set_input_delay {*}$core -max 400 $stream_in
 set_input_delay {*}$core -min 0 $stream_in

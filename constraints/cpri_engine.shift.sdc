@@ -52,7 +52,7 @@ foreach port {0 1 2 3} {
 
 # streams, C&M, frame pulse and the core's chains
 lappend core_chains 1 2 3 4 5
-set core_in [concat [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] m_axis_tready cm_tx_valid cm_tx_data[*] cm_tx_port[*] cm_rx_ready frame_pulse}] [scan_ports in $core_chains]]
+set core_in [concat [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser m_axis_tready cm_tx_valid cm_tx_data[*] cm_tx_port[*] cm_rx_ready frame_pulse}] [scan_ports in $core_chains]]
 set core_out [concat [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tdest[*] cm_tx_ready cm_rx_valid cm_rx_data[*] cm_rx_port[*]}] [scan_ports out $core_chains]]
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in

@@ -206,9 +206,11 @@ next basic frame after ``tx_frame`` is set.
 
 Receive: each received block is labelled with its position in the far end's hyperframe and written to
 the receive alignment buffer, and the word of position Q is read when the timer is at position Q +
-``RX_ALIGN_DELAY``. Reading starts at a hyperframe start: after the port enters FRAME_SYNC, the first
-word read is block 0 of basic frame 0 of the read position, and reading stops when the port leaves
-FRAME_SYNC. ``RX_ALIGN_DELAY`` must be under 512 blocks. A word read before it was written, or
+``RX_ALIGN_DELAY``. Reading starts at a hyperframe start. Once the port is in FRAME_SYNC and a block 0
+of basic frame 0 has arrived, the first word read is the next block 0 of basic frame 0 of the read
+position, and reading stops when the port leaves FRAME_SYNC. The hyperframe start that completes the
+synchronization arrives before FRAME_SYNC and is not written, so reading begins one hyperframe after
+synchronization at the earliest. ``RX_ALIGN_DELAY`` must be under 512 blocks. A word read before it was written, or
 after 512 newer words overwrote it, raises the alignment error and is read as zeros. The receive
 latency beyond the programmed delay is therefore the same on every port and after every relink, which
 ``RX_ALIGN_POS`` makes visible.
@@ -299,11 +301,14 @@ context empties it and makes it wait.
   is stored, the first container of the AxC in the next basic frame 0 that the packer prepares takes
   the marked beat's first sample, and the context runs from there.
 - A running context takes its samples in order. If it has too few samples for a container, it gives
-  zeros for the missing ones, counts one transmit underflow, empties and waits. A beat that finds a
-  running context without room is dropped and counted, and the context empties and waits.
+  zeros for the missing ones, counts one transmit underflow, empties and waits.
+- A beat that finds a context without room, running or holding a marked beat, is dropped and counted,
+  and the context empties and waits for the next mark.
 
 A lost or late beat therefore costs the samples up to the next mark, and every later sample is sent in
-the basic frame it was meant for. ``TX_FILL`` shows whether a context runs.
+the basic frame it was meant for. ``TX_FILL`` shows whether a context runs. A port takes samples for
+every basic frame while its ``PORT_CTRL.tx_frame`` is 1, whether or not its lane sends them (during a
+lane reset, for example), so its contexts keep their place in the hyperframe.
 
 Receive: samples taken from the link in FRAME_SYNC are appended to the receive context of their AxC.
 When a context holds four or more samples, a beat of four samples in arrival order is offered on
@@ -324,8 +329,12 @@ C&M and vendor words
 --------------------
 
 A word on ``cm_tx`` is queued for its port (four words each) and sent in the next free C&M block of a
-basic frame in FRAME_TX, two at most a frame. ``cm_tx_ready`` is low while the queue of the port on
-``cm_tx_port`` is full. Received C&M words with valid set are offered on ``cm_rx`` in order of arrival
+basic frame in FRAME_TX, two at most a frame. ``cm_tx_ready`` is registered: it is high at most every
+other cycle, and only if the queue of the port on ``cm_tx_port`` in the cycle before has room. A word
+for a full queue therefore waits on the interface, with ``cm_tx_valid``, ``cm_tx_data`` and
+``cm_tx_port`` held as AXI4-Stream requires, until that queue sends a word, and words for the other
+ports wait behind it. After ``cm_tx_port`` changes while ``cm_tx_valid`` is low, ``cm_tx_ready`` may stay
+low for one cycle. Received C&M words with valid set are offered on ``cm_rx`` in order of arrival
 for each port, and ports are served round robin. A received word that finds the port's receive queue
 (four words) full is dropped and sets ``ENGINE_STATUS`` bit 3.
 

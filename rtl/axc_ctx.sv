@@ -21,6 +21,7 @@ module axc_ctx #(
   input  logic [3:0]         sample_valid,
   input  logic [3:0][5:0]    sample_axc,
   input  logic [3:0][31:0]   sample_data,
+  input  logic [3:0]         sample_frame0,
   output logic [3:0]         word_valid,
   output logic [3:0][1:0]    word_bank,
   output logic [3:0][7:0]    word_row,
@@ -47,6 +48,7 @@ module axc_ctx #(
   input  logic [3:0]         request_valid,
   input  logic [3:0][5:0]    request_axc,
   input  logic [3:0][3:0]    request_tag,
+  input  logic [3:0]         request_frame0,
   output logic [3:0]         job_valid,
   output logic [3:0][1:0]    job_kind,
   output logic [3:0][1:0]    job_bank,
@@ -64,6 +66,7 @@ module axc_ctx #(
   input  logic               beat_valid,
   input  logic [5:0]         beat_axc,
   input  logic [127:0]       beat_data,
+  input  logic               beat_mark,
   output logic               store_valid,
   output logic               store_drop,
   output logic [5:0]         store_axc,
@@ -102,16 +105,6 @@ module axc_ctx #(
     return bits ^ prefix;
   endfunction
 
-  function automatic logic [12:0] increment13(input logic [12:0] bits);
-    logic [12:0] prefix;
-    prefix = {bits[11:0], 1'b1};
-    prefix = prefix & {prefix[11:0], 1'b1};
-    prefix = prefix & {prefix[10:0], 2'b11};
-    prefix = prefix & {prefix[8:0], 4'hF};
-    prefix = prefix & {prefix[4:0], 8'hFF};
-    return bits ^ prefix;
-  endfunction
-
   function automatic logic [10:0] step_count(input logic [10:0] count, input logic signed [4:0] step);
     logic [4:0] low;
     logic [7:0] high;
@@ -141,15 +134,15 @@ module axc_ctx #(
     endcase
   endfunction
 
-  function automatic logic [15:0] add_saturate(input logic [15:0] count, input logic [2:0] step);
-    logic [3:0]  low;
-    logic [12:0] high_up;
-    high_up = increment13(count[15:3]);
+  function automatic logic [7:0] add_saturate(input logic [7:0] count, input logic [2:0] step);
+    logic [3:0] low;
+    logic [4:0] high_up;
+    high_up = 5'(increment8({3'd0, count[7:3]}));
     low = {1'b0, count[2:0]} + {1'b0, step};
     if (!low[3]) begin
-      return {count[15:3], low[2:0]};
-    end else if (&count[15:3]) begin
-      return 16'hFFFF;
+      return {count[7:3], low[2:0]};
+    end else if (&count[7:3]) begin
+      return 8'hFF;
     end else begin
       return {high_up, low[2:0]};
     end
@@ -170,8 +163,9 @@ module axc_ctx #(
   logic [10:0] rx_avail      [N];
   logic        rx_read_pair  [N];
   logic [7:0]  rx_read_row   [N];
-  logic [15:0] rx_overflows  [N];
+  logic [7:0]  rx_overflows  [N];
   logic [2:0]  rx_drops      [N];
+  logic        rx_last_frame0 [N];
 
   // transmit configuration and pointers
   logic        tx_enable     [N];
@@ -184,10 +178,15 @@ module axc_ctx #(
   logic [7:0]  tx_read_row   [N];
   logic [10:0] tx_fill       [N];
   logic [10:0] tx_room       [N];
-  logic [15:0] tx_underflows [N];
-  logic [2:0]  tx_drops      [N];
+  logic [7:0]  tx_underflows [N];
+  logic        tx_drops      [N];
   logic [1:0]  tx_last_port  [N];
   logic        tx_last_valid [N];
+
+  // transmit hyperframe state: waiting, armed by a stored mark, or running
+  logic        tx_armed      [N];
+  logic        tx_running    [N];
+  logic        tx_last_frame0 [N];
 
   // register port
 
@@ -221,12 +220,13 @@ module axc_ctx #(
   logic [7:0]  look_rx_base;
   logic [7:0]  look_rx_last;
   logic [10:0] look_rx_room;
-  logic [15:0] look_rx_overflows;
+  logic [7:0]  look_rx_overflows;
   logic        look_tx_enable;
   logic [7:0]  look_tx_base;
   logic [7:0]  look_tx_last;
   logic [10:0] look_tx_fill;
-  logic [15:0] look_tx_underflows;
+  logic [7:0]  look_tx_underflows;
+  logic        look_tx_running;
 
   always_comb begin
     look_rx_enable = 1'b0;
@@ -239,6 +239,7 @@ module axc_ctx #(
     look_tx_last = 8'hFF;
     look_tx_fill = '0;
     look_tx_underflows = '0;
+    look_tx_running = 1'b0;
     for (int a = 0; a < N; a++) begin
       if (reg_index_q == 8'(a)) begin
         look_rx_enable = rx_enable[a];
@@ -251,6 +252,7 @@ module axc_ctx #(
         look_tx_last = tx_last[a];
         look_tx_fill = tx_fill[a];
         look_tx_underflows = tx_underflows[a];
+        look_tx_running = tx_running[a];
       end
     end
   end
@@ -308,7 +310,8 @@ module axc_ctx #(
   logic [7:0]  look_base_q;
   logic [7:0]  look_last_q;
   logic [10:0] look_count_q;
-  logic [15:0] look_errors_q;
+  logic [7:0]  look_errors_q;
+  logic        look_running_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,6 +329,7 @@ module axc_ctx #(
     look_last_q <= reg_field_q[0] ? look_tx_last : look_rx_last;
     look_count_q <= reg_field_q[0] ? look_tx_fill : look_rx_room;
     look_errors_q <= reg_field_q[0] ? look_tx_underflows : look_rx_overflows;
+    look_running_q <= reg_field_q[0] & look_tx_running;
   end
 
   // derive size and fill
@@ -336,7 +340,8 @@ module axc_ctx #(
   logic [7:0]  size_base_q;
   logic [7:0]  size_rows_q;
   logic [10:0] size_count_q;
-  logic [15:0] size_errors_q;
+  logic [7:0]  size_errors_q;
+  logic        size_running_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,6 +359,7 @@ module axc_ctx #(
     size_rows_q <= look_last_q - look_base_q + 8'd1;
     size_count_q <= look_count_q;
     size_errors_q <= look_errors_q;
+    size_running_q <= look_running_q;
   end
 
   // answer the access
@@ -372,8 +378,8 @@ module axc_ctx #(
       end else begin
         case (size_field_q)
           2'd0, 2'd1: ctx_rdata <= {8'd0, size_rows_q, size_base_q, 7'd0, size_enable_q};
-          2'd2: ctx_rdata <= {size_errors_q, 5'd0, rx_held};
-          default: ctx_rdata <= {size_errors_q, 5'd0, size_count_q};
+          2'd2: ctx_rdata <= {8'd0, size_errors_q, 5'd0, rx_held};
+          default: ctx_rdata <= {7'd0, size_running_q, size_errors_q, 5'd0, size_count_q};
         endcase
       end
     end
@@ -384,6 +390,7 @@ module axc_ctx #(
   logic [3:0]       rxb_valid;
   logic [N-1:0]     rxb_hit [4];
   logic [2:0]       rxb_count [N];
+  logic [N-1:0]     rxb_frame0;
   logic [3:0][1:0]  rxb_rank;
   logic [3:0][1:0]  rxb_prev;
   logic [3:0][31:0] rxb_data;
@@ -414,16 +421,21 @@ module axc_ctx #(
       for (int a = 0; a < N; a++) begin
         rxb_count[a] <= '0;
       end
+      rxb_frame0 <= '0;
     end else begin
       rxb_valid <= sample_valid;
       for (int a = 0; a < N; a++) begin
         logic [2:0] count;
+        logic       frame0;
         count = 3'd0;
+        frame0 = 1'b0;
         for (int p = 0; p < 4; p++) begin
           rxb_hit[p][a] <= sample_valid[p] & (sample_axc[p] == 6'(a));
           count = count + {2'd0, sample_valid[p] & (sample_axc[p] == 6'(a))};
+          frame0 = frame0 | (sample_valid[p] & sample_frame0[p] & (sample_axc[p] == 6'(a)));
         end
         rxb_count[a] <= count;
+        rxb_frame0[a] <= frame0;
       end
     end
   end
@@ -439,6 +451,7 @@ module axc_ctx #(
   logic [3:0]       txb_valid;
   logic [N-1:0]     txb_hit [4];
   logic [2:0]       txb_count [N];
+  logic [N-1:0]     txb_frame0;
   logic [3:0][1:0]  txb_rank;
   logic [3:0][5:0]  txb_axc;
   logic [3:0][3:0]  txb_tag;
@@ -466,16 +479,21 @@ module axc_ctx #(
       for (int a = 0; a < N; a++) begin
         txb_count[a] <= '0;
       end
+      txb_frame0 <= '0;
     end else begin
       txb_valid <= request_valid;
       for (int a = 0; a < N; a++) begin
         logic [2:0] count;
+        logic       frame0;
         count = 3'd0;
+        frame0 = 1'b0;
         for (int p = 0; p < 4; p++) begin
           txb_hit[p][a] <= request_valid[p] & (request_axc[p] == 6'(a));
           count = count + {2'd0, request_valid[p] & (request_axc[p] == 6'(a))};
+          frame0 = frame0 | (request_valid[p] & request_frame0[p] & (request_axc[p] == 6'(a)));
         end
         txb_count[a] <= count;
+        txb_frame0[a] <= frame0;
       end
     end
   end
@@ -490,6 +508,7 @@ module axc_ctx #(
 
   logic         beat_valid_b;
   logic [N-1:0] beat_hit_b;
+  logic         beat_mark_b;
   logic [5:0]   beat_axc_b;
   logic [127:0] beat_data_b;
   logic [N-1:0] free_hit_b;
@@ -522,6 +541,7 @@ module axc_ctx #(
   always_ff @(posedge clk) begin
     beat_axc_b <= beat_axc;
     beat_data_b <= beat_data;
+    beat_mark_b <= beat_mark;
   end
 
   // context update
@@ -532,6 +552,8 @@ module axc_ctx #(
   logic        claim_ok   [N];
   logic [3:0]  tx_admit   [N];
   logic        beat_ok    [N];
+  logic        rx_start   [N];
+  logic        tx_short   [N];
 
   // next state
   logic        rx_enable_d     [N];
@@ -546,8 +568,9 @@ module axc_ctx #(
   logic [10:0] rx_avail_d      [N];
   logic        rx_read_pair_d  [N];
   logic [7:0]  rx_read_row_d   [N];
-  logic [15:0] rx_overflows_d  [N];
+  logic [7:0]  rx_overflows_d  [N];
   logic [2:0]  rx_drops_d      [N];
+  logic        rx_last_frame0_d [N];
   logic        tx_enable_d     [N];
   logic [7:0]  tx_base_d       [N];
   logic [7:0]  tx_last_d       [N];
@@ -558,10 +581,13 @@ module axc_ctx #(
   logic [7:0]  tx_read_row_d   [N];
   logic [10:0] tx_fill_d       [N];
   logic [10:0] tx_room_d       [N];
-  logic [15:0] tx_underflows_d [N];
-  logic [2:0]  tx_drops_d      [N];
+  logic [7:0]  tx_underflows_d [N];
+  logic        tx_drops_d      [N];
   logic [1:0]  tx_last_port_d  [N];
   logic        tx_last_valid_d [N];
+  logic        tx_armed_d      [N];
+  logic        tx_running_d    [N];
+  logic        tx_last_frame0_d [N];
 
   always_comb begin
     for (int a = 0; a < N; a++) begin
@@ -575,12 +601,34 @@ module axc_ctx #(
       logic [31:0] last_data;
       logic [3:0]  position;
       logic [2:0]  released;
+      logic        pending_now;
+      logic [1:0]  col_now;
+      logic        cut_pending;
+      logic        cut_word;
+      logic signed [4:0] avail_step;
+      logic        start;
+      logic        live;
+      logic        fill_ge4;
+      logic        overrun;
+      logic        empties;
+      logic [7:0]  rows;
 
       // receive: admit a prefix of this cycle's samples
       // The hit count comes from the decode stage, so that the count taken is a compare away.
       hits = rxb_count[a];
       room_ge4 = |rx_room[a][10:2];
-      bank_free = !bank_busy[rx_write_col[a]] & !bank_busy[rx_write_col[a] + 2'd1];
+
+      // receive: the first sample of basic frame 0 drops an unfinished beat
+      // The cut is known from registers alone, so it only masks the pending sample and the
+      // odd column ahead of the admission logic.
+      rx_start[a] = rxb_frame0[a] & !rx_last_frame0[a];
+      cut_pending = rx_start[a] & rx_pending[a];
+      cut_word = rx_start[a] & rx_write_col[a][0];
+      pending_now = rx_pending[a] & !rx_start[a];
+      col_now = {rx_write_col[a][1], rx_write_col[a][0] & !rx_start[a]};
+      rx_last_frame0_d[a] = (hits != 3'd0) ? rxb_frame0[a] : rx_last_frame0[a];
+
+      bank_free = !bank_busy[col_now] & !bank_busy[col_now + 2'd1];
       for (int p = 0; p < 4; p++) begin
         rx_admit[a][p] = rxb_hit[p][a] & rx_enable[a] & bank_free &
                          (room_ge4 | ({1'b0, rxb_rank[p]} < rx_room[a][2:0]));
@@ -595,7 +643,7 @@ module axc_ctx #(
 
       // receive: pair samples into words
       // Drops are counted a cycle later, to keep the saturating add off the admission path.
-      total = {2'd0, rx_pending[a]} + taken;
+      total = {2'd0, pending_now} + taken;
       words = total[2:1];
       last_data = rx_pending_data[a];
       for (int p = 0; p < 4; p++) begin
@@ -603,7 +651,7 @@ module axc_ctx #(
           last_data = rxb_data[p];
         end
       end
-      column = {1'b0, rx_write_col[a]} + {1'b0, words};
+      column = {1'b0, col_now} + {1'b0, words};
 
       // receive: claims of beats
       claim_hit[a] = claim_select[a];
@@ -615,13 +663,14 @@ module axc_ctx #(
       rx_epoch_d[a] = rx_epoch[a];
       rx_write_col_d[a] = column[1:0];
       rx_write_row_d[a] = column[2] ? next_row(rx_write_row[a], rx_base[a], rx_last[a]) : rx_write_row[a];
-      rx_pending_d[a] = (taken == 3'd0) ? rx_pending[a] : total[0];
+      rx_pending_d[a] = (taken == 3'd0) ? pending_now : total[0];
       rx_pending_data_d[a] = last_data;
-      rx_room_d[a] = step_less_taken(rx_room[a], free_hit_b[a] ? 5'sd4 : 5'sd0, taken);
+      rx_room_d[a] = step_less_taken(rx_room[a], $signed({2'b00, free_hit_b[a], cut_word, cut_pending}), taken);
+      avail_step = (claim_ok[a] ? -5'sd4 : 5'sd0) - (cut_word ? 5'sd2 : 5'sd0);
       case (words)
-        2'd0: rx_avail_d[a] = step_count(rx_avail[a], claim_ok[a] ? -5'sd4 : 5'sd0);
-        2'd1: rx_avail_d[a] = step_count(rx_avail[a], claim_ok[a] ? -5'sd2 : 5'sd2);
-        default: rx_avail_d[a] = step_count(rx_avail[a], claim_ok[a] ? 5'sd0 : 5'sd4);
+        2'd0: rx_avail_d[a] = step_count(rx_avail[a], avail_step);
+        2'd1: rx_avail_d[a] = step_count(rx_avail[a], avail_step + 5'sd2);
+        default: rx_avail_d[a] = step_count(rx_avail[a], avail_step + 5'sd4);
       endcase
       rx_read_pair_d[a] = rx_read_pair[a] ^ claim_ok[a];
       rx_read_row_d[a] = (claim_ok[a] && rx_read_pair[a]) ?
@@ -643,22 +692,30 @@ module axc_ctx #(
           rx_avail_d[a] = 11'd0;
           rx_read_pair_d[a] = 1'b0;
           rx_read_row_d[a] = cfg_base_q;
+          rx_last_frame0_d[a] = 1'b0;
         end
       end
 
-      // transmit: serve a prefix of this cycle's requests
+      // transmit: an armed context runs from the first request of basic frame 0
       hits = txb_count[a];
+      start = tx_armed[a] & txb_frame0[a] & !tx_last_frame0[a];
+      live = tx_enable[a] & (tx_running[a] | start);
+      fill_ge4 = |tx_fill[a][10:2];
+      tx_last_frame0_d[a] = (hits != 3'd0) ? txb_frame0[a] : tx_last_frame0[a];
+
+      // transmit: serve a prefix of this cycle's requests
       for (int p = 0; p < 4; p++) begin
-        tx_admit[a][p] = txb_hit[p][a] & tx_enable[a] &
-                         ((|tx_fill[a][10:2]) | ({1'b0, txb_rank[p]} < tx_fill[a][2:0]));
+        tx_admit[a][p] = txb_hit[p][a] & live &
+                         (fill_ge4 | ({1'b0, txb_rank[p]} < tx_fill[a][2:0]));
       end
-      if (!tx_enable[a]) begin
+      if (!live) begin
         taken = 3'd0;
-      end else if ((|tx_fill[a][10:2]) || (hits < tx_fill[a][2:0])) begin
+      end else if (fill_ge4 || (hits < tx_fill[a][2:0])) begin
         taken = hits;
       end else begin
         taken = tx_fill[a][2:0];
       end
+      tx_short[a] = live & !fill_ge4 & (hits > tx_fill[a][2:0]);
       position = {1'b0, tx_read_pos[a]} + {1'b0, taken};
 
       // transmit: space returned by word releases
@@ -668,7 +725,13 @@ module axc_ctx #(
       end
 
       // transmit: beats from the stream
-      beat_ok[a] = beat_hit_b[a] & tx_enable[a] & (|tx_room[a][10:2]);
+      // A waiting context takes only a marked beat. A beat meeting an underflow of its context
+      // is dropped, because the context empties in this cycle.
+      beat_ok[a] = beat_hit_b[a] & tx_enable[a] & (|tx_room[a][10:2]) &
+                   (tx_armed[a] | tx_running[a] | beat_mark_b) & !tx_short[a];
+      overrun = beat_hit_b[a] & tx_enable[a] & !(|tx_room[a][10:2]) & (tx_armed[a] | tx_running[a]);
+      empties = tx_short[a] | overrun;
+      rows = tx_last[a] - tx_base[a] + 8'd1;
 
       tx_enable_d[a] = tx_enable[a];
       tx_base_d[a] = tx_base[a];
@@ -681,8 +744,8 @@ module axc_ctx #(
       tx_read_row_d[a] = position[3] ? next_row(tx_read_row[a], tx_base[a], tx_last[a]) : tx_read_row[a];
       tx_fill_d[a] = step_less_taken(tx_fill[a], commit_hit_b[a] ? 5'sd4 : 5'sd0, taken);
       tx_room_d[a] = step_count(tx_room[a], $signed({1'b0, released, 1'b0}) - (beat_ok[a] ? 5'sd4 : 5'sd0));
-      tx_drops_d[a] = hits - taken;
-      tx_underflows_d[a] = add_saturate(tx_underflows[a], tx_drops[a]);
+      tx_drops_d[a] = tx_short[a];
+      tx_underflows_d[a] = add_saturate(tx_underflows[a], {2'd0, tx_drops[a]});
       tx_last_port_d[a] = tx_last_port[a];
       tx_last_valid_d[a] = tx_last_valid[a] | (taken != 3'd0);
       for (int p = 0; p < 4; p++) begin
@@ -690,12 +753,30 @@ module axc_ctx #(
           tx_last_port_d[a] = 2'(p);
         end
       end
+      tx_running_d[a] = live & !empties;
+      tx_armed_d[a] = !empties & !start & !tx_running[a] & (tx_armed[a] | beat_ok[a]);
+
+      // transmit: an underflow or a beat without room empties the context
+      if (empties) begin
+        tx_epoch_d[a] = !tx_epoch[a];
+        tx_write_pair_d[a] = 1'b0;
+        tx_write_row_d[a] = tx_base[a];
+        tx_read_pos_d[a] = 3'd0;
+        tx_read_row_d[a] = tx_base[a];
+        tx_fill_d[a] = 11'd0;
+        tx_room_d[a] = {rows, 3'b000};
+        tx_last_valid_d[a] = 1'b0;
+      end
 
       // transmit: configuration write
       if (cfg_tx_write_q[a]) begin
         tx_enable_d[a] = cfg_enable_q;
         tx_base_d[a] = cfg_base_q;
         tx_last_d[a] = cfg_last_q;
+        if (cfg_empties_q || !cfg_enable_q) begin
+          tx_armed_d[a] = 1'b0;
+          tx_running_d[a] = 1'b0;
+        end
         if (cfg_empties_q) begin
           tx_epoch_d[a] = !tx_epoch[a];
           tx_write_pair_d[a] = 1'b0;
@@ -727,6 +808,7 @@ module axc_ctx #(
         rx_read_row[a] <= '0;
         rx_overflows[a] <= '0;
         rx_drops[a] <= '0;
+        rx_last_frame0[a] <= 1'b0;
         tx_enable[a] <= 1'b0;
         tx_base[a] <= '0;
         tx_last[a] <= 8'hFF;
@@ -738,9 +820,12 @@ module axc_ctx #(
         tx_fill[a] <= '0;
         tx_room[a] <= '0;
         tx_underflows[a] <= '0;
-        tx_drops[a] <= '0;
+        tx_drops[a] <= 1'b0;
         tx_last_port[a] <= '0;
         tx_last_valid[a] <= 1'b0;
+        tx_armed[a] <= 1'b0;
+        tx_running[a] <= 1'b0;
+        tx_last_frame0[a] <= 1'b0;
       end
     end else begin
       for (int a = 0; a < N; a++) begin
@@ -757,6 +842,7 @@ module axc_ctx #(
         rx_read_row[a] <= rx_read_row_d[a];
         rx_overflows[a] <= rx_overflows_d[a];
         rx_drops[a] <= rx_drops_d[a];
+        rx_last_frame0[a] <= rx_last_frame0_d[a];
         tx_enable[a] <= tx_enable_d[a];
         tx_base[a] <= tx_base_d[a];
         tx_last[a] <= tx_last_d[a];
@@ -771,7 +857,28 @@ module axc_ctx #(
         tx_drops[a] <= tx_drops_d[a];
         tx_last_port[a] <= tx_last_port_d[a];
         tx_last_valid[a] <= tx_last_valid_d[a];
+        tx_armed[a] <= tx_armed_d[a];
+        tx_running[a] <= tx_running_d[a];
+        tx_last_frame0[a] <= tx_last_frame0_d[a];
       end
+    end
+  end
+
+  // report underflows of running contexts
+  logic any_underflow;
+
+  always_comb begin
+    any_underflow = 1'b0;
+    for (int a = 0; a < N; a++) begin
+      any_underflow = any_underflow | tx_drops[a];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_underflow_event <= 1'b0;
+    end else begin
+      tx_underflow_event <= any_underflow;
     end
   end
 
@@ -810,9 +917,9 @@ module axc_ctx #(
       rxs_last[p] = '0;
       for (int a = 0; a < N; a++) begin
         rxs_admit[p] = rxs_admit[p] | rx_admit[a][p];
-        rxs_pending[p] = rxs_pending[p] | (rxb_hit[p][a] & rx_pending[a]);
+        rxs_pending[p] = rxs_pending[p] | (rxb_hit[p][a] & rx_pending[a] & !rx_start[a]);
         rxs_pending_data[p] = rxs_pending_data[p] | ({32{rxb_hit[p][a]}} & rx_pending_data[a]);
-        rxs_col[p] = rxs_col[p] | ({2{rxb_hit[p][a]}} & rx_write_col[a]);
+        rxs_col[p] = rxs_col[p] | ({2{rxb_hit[p][a]}} & {rx_write_col[a][1], rx_write_col[a][0] & !rx_start[a]});
         rxs_row[p] = rxs_row[p] | ({8{rxb_hit[p][a]}} & rx_write_row[a]);
         rxs_base[p] = rxs_base[p] | ({8{rxb_hit[p][a]}} & rx_base[a]);
         rxs_last[p] = rxs_last[p] | ({8{rxb_hit[p][a]}} & rx_last[a]);
@@ -1050,10 +1157,8 @@ module axc_ctx #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= '0;
-      tx_underflow_event <= 1'b0;
     end else begin
       job_valid <= txc_valid;
-      tx_underflow_event <= |(txc_valid & ~txc_admit);
     end
   end
 

@@ -10,9 +10,11 @@ module axc_path #(
   input  logic [3:0]       xrx_valid,
   input  logic [3:0][5:0]  xrx_axc,
   input  logic [3:0][31:0] xrx_data,
+  input  logic [3:0]       xrx_frame0,
   input  logic [3:0]       xtx_req_valid,
   input  logic [3:0][5:0]  xtx_req_axc,
   input  logic [3:0][3:0]  xtx_req_tag,
+  input  logic [3:0]       xtx_req_frame0,
   output logic [3:0]       xtx_rsp_valid,
   output logic [3:0][3:0]  xtx_rsp_tag,
   output logic [3:0][31:0] xtx_rsp_data,
@@ -22,6 +24,7 @@ module axc_path #(
   output logic             s_axis_tready,
   input  logic [127:0]     s_axis_tdata,
   input  logic [5:0]       s_axis_tdest,
+  input  logic             s_axis_tuser,
   output logic             m_axis_tvalid,
   input  logic             m_axis_tready,
   output logic [127:0]     m_axis_tdata,
@@ -47,6 +50,7 @@ module axc_path #(
   logic [3:0]       sample_valid;
   logic [3:0][5:0]  sample_axc;
   logic [3:0][31:0] sample_data;
+  logic [3:0]       sample_frame0;
   logic [3:0]       word_valid;
   logic [3:0][1:0]  word_bank;
   logic [3:0][7:0]  word_row;
@@ -80,6 +84,7 @@ module axc_path #(
   logic [3:0]       request_valid;
   logic [3:0][5:0]  request_axc;
   logic [3:0][3:0]  request_tag;
+  logic [3:0]       request_frame0;
   logic [3:0]       job_valid;
   logic [3:0][1:0]  job_kind;
   logic [3:0][1:0]  job_bank;
@@ -97,6 +102,7 @@ module axc_path #(
   logic             beat_valid;
   logic [5:0]       beat_axc;
   logic [127:0]     beat_data;
+  logic             beat_mark;
   logic             store_valid;
   logic             store_drop;
   logic [5:0]       store_axc;
@@ -117,26 +123,28 @@ module axc_path #(
   logic             commit_epoch;
 
   xbar_rx u_xbar_rx (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .xrx_valid    (xrx_valid),
-    .xrx_axc      (xrx_axc),
-    .xrx_data     (xrx_data),
-    .sample_valid (sample_valid),
-    .sample_axc   (sample_axc),
-    .sample_data  (sample_data),
-    .word_valid   (word_valid),
-    .word_bank    (word_bank),
-    .word_row     (word_row),
-    .word_data    (word_data),
-    .bank_busy    (bank_busy),
-    .read_valid   (read_valid),
-    .read_pair    (read_pair),
-    .read_row     (read_row),
-    .read_slot    (read_slot),
-    .rdata_valid  (rdata_valid),
-    .rdata_slot   (rdata_slot),
-    .rdata_word   (rdata_word)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .xrx_valid     (xrx_valid),
+    .xrx_axc       (xrx_axc),
+    .xrx_data      (xrx_data),
+    .xrx_frame0    (xrx_frame0),
+    .sample_valid  (sample_valid),
+    .sample_axc    (sample_axc),
+    .sample_data   (sample_data),
+    .sample_frame0 (sample_frame0),
+    .word_valid    (word_valid),
+    .word_bank     (word_bank),
+    .word_row      (word_row),
+    .word_data     (word_data),
+    .bank_busy     (bank_busy),
+    .read_valid    (read_valid),
+    .read_pair     (read_pair),
+    .read_row      (read_row),
+    .read_slot     (read_slot),
+    .rdata_valid   (rdata_valid),
+    .rdata_slot    (rdata_slot),
+    .rdata_word    (rdata_word)
   );
 
   axc_ctx #(
@@ -153,6 +161,7 @@ module axc_path #(
     .sample_valid       (sample_valid),
     .sample_axc         (sample_axc),
     .sample_data        (sample_data),
+    .sample_frame0      (sample_frame0),
     .word_valid         (word_valid),
     .word_bank          (word_bank),
     .word_row           (word_row),
@@ -175,6 +184,7 @@ module axc_path #(
     .request_valid      (request_valid),
     .request_axc        (request_axc),
     .request_tag        (request_tag),
+    .request_frame0     (request_frame0),
     .job_valid          (job_valid),
     .job_kind           (job_kind),
     .job_bank           (job_bank),
@@ -190,6 +200,7 @@ module axc_path #(
     .beat_valid         (beat_valid),
     .beat_axc           (beat_axc),
     .beat_data          (beat_data),
+    .beat_mark          (beat_mark),
     .store_valid        (store_valid),
     .store_drop         (store_drop),
     .store_axc          (store_axc),
@@ -243,9 +254,11 @@ module axc_path #(
     .s_axis_tready    (s_axis_tready),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tdest     (s_axis_tdest),
+    .s_axis_tuser     (s_axis_tuser),
     .beat_valid       (beat_valid),
     .beat_axc         (beat_axc),
     .beat_data        (beat_data),
+    .beat_mark        (beat_mark),
     .store_valid      (store_valid),
     .store_drop       (store_drop),
     .store_axc        (store_axc),
@@ -270,37 +283,39 @@ module axc_path #(
   );
 
   xbar_tx u_xbar_tx (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .xtx_req_valid (xtx_req_valid),
-    .xtx_req_axc   (xtx_req_axc),
-    .xtx_req_tag   (xtx_req_tag),
-    .request_valid (request_valid),
-    .request_axc   (request_axc),
-    .request_tag   (request_tag),
-    .job_valid     (job_valid),
-    .job_kind      (job_kind),
-    .job_bank      (job_bank),
-    .job_row       (job_row),
-    .job_half      (job_half),
-    .job_tag       (job_tag),
-    .job_release   (job_release),
-    .job_axc       (job_axc),
-    .job_epoch     (job_epoch),
-    .release_valid (release_valid),
-    .release_axc   (release_axc),
-    .release_epoch (release_epoch),
-    .write_valid   (write_valid),
-    .write_pair    (write_pair),
-    .write_row     (write_row),
-    .write_slot    (write_slot),
-    .write_data    (write_data),
-    .write_space   (write_space),
-    .written_valid (written_valid),
-    .written_slot  (written_slot),
-    .xtx_rsp_valid (xtx_rsp_valid),
-    .xtx_rsp_tag   (xtx_rsp_tag),
-    .xtx_rsp_data  (xtx_rsp_data)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .xtx_req_valid  (xtx_req_valid),
+    .xtx_req_axc    (xtx_req_axc),
+    .xtx_req_tag    (xtx_req_tag),
+    .xtx_req_frame0 (xtx_req_frame0),
+    .request_valid  (request_valid),
+    .request_axc    (request_axc),
+    .request_tag    (request_tag),
+    .request_frame0 (request_frame0),
+    .job_valid      (job_valid),
+    .job_kind       (job_kind),
+    .job_bank       (job_bank),
+    .job_row        (job_row),
+    .job_half       (job_half),
+    .job_tag        (job_tag),
+    .job_release    (job_release),
+    .job_axc        (job_axc),
+    .job_epoch      (job_epoch),
+    .release_valid  (release_valid),
+    .release_axc    (release_axc),
+    .release_epoch  (release_epoch),
+    .write_valid    (write_valid),
+    .write_pair     (write_pair),
+    .write_row      (write_row),
+    .write_slot     (write_slot),
+    .write_data     (write_data),
+    .write_space    (write_space),
+    .written_valid  (written_valid),
+    .written_slot   (written_slot),
+    .xtx_rsp_valid  (xtx_rsp_valid),
+    .xtx_rsp_tag    (xtx_rsp_tag),
+    .xtx_rsp_data   (xtx_rsp_data)
   );
 
 endmodule

@@ -9,11 +9,13 @@ module axis_tx (
   output logic             s_axis_tready,
   input  logic [127:0]     s_axis_tdata,
   input  logic [5:0]       s_axis_tdest,
+  input  logic             s_axis_tuser,
 
   // beat to the contexts and its outcome
   output logic             beat_valid,
   output logic [5:0]       beat_axc,
   output logic [127:0]     beat_data,
+  output logic             beat_mark,
   input  logic             store_valid,
   input  logic             store_drop,
   input  logic [5:0]       store_axc,
@@ -78,6 +80,7 @@ module axis_tx (
     if (accept) begin
       beat_axc <= s_axis_tdest;
       beat_data <= s_axis_tdata;
+      beat_mark <= s_axis_tuser;
     end
   end
 

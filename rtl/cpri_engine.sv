@@ -40,6 +40,7 @@ module cpri_engine #(
   output logic         s_axis_tready,
   input  logic [127:0] s_axis_tdata,
   input  logic [5:0]   s_axis_tdest,
+  input  logic         s_axis_tuser,
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
   output logic [127:0] m_axis_tdata,
@@ -110,9 +111,11 @@ module cpri_engine #(
   logic [3:0]       xrx_valid;
   logic [3:0][5:0]  xrx_axc;
   logic [3:0][31:0] xrx_data;
+  logic [3:0]       xrx_frame0;
   logic [3:0]       xtx_req_valid;
   logic [3:0][5:0]  xtx_req_axc;
   logic [3:0][3:0]  xtx_req_tag;
+  logic [3:0]       xtx_req_frame0;
   logic [3:0]       xtx_rsp_valid;
   logic [3:0][3:0]  xtx_rsp_tag;
   logic [3:0][31:0] xtx_rsp_data;
@@ -186,9 +189,11 @@ module cpri_engine #(
     .xrx_valid          (xrx_valid),
     .xrx_axc            (xrx_axc),
     .xrx_data           (xrx_data),
+    .xrx_frame0         (xrx_frame0),
     .xtx_req_valid      (xtx_req_valid),
     .xtx_req_axc        (xtx_req_axc),
     .xtx_req_tag        (xtx_req_tag),
+    .xtx_req_frame0     (xtx_req_frame0),
     .xtx_rsp_valid      (xtx_rsp_valid),
     .xtx_rsp_tag        (xtx_rsp_tag),
     .xtx_rsp_data       (xtx_rsp_data),
@@ -196,6 +201,7 @@ module cpri_engine #(
     .s_axis_tready      (s_axis_tready),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tdest       (s_axis_tdest),
+    .s_axis_tuser       (s_axis_tuser),
     .m_axis_tvalid      (m_axis_tvalid),
     .m_axis_tready      (m_axis_tready),
     .m_axis_tdata       (m_axis_tdata),
@@ -363,9 +369,11 @@ module cpri_engine #(
     .xrx_valid          (xrx_valid[0]),
     .xrx_axc            (xrx_axc[0]),
     .xrx_data           (xrx_data[0]),
+    .xrx_frame0         (xrx_frame0[0]),
     .xtx_req_valid      (xtx_req_valid[0]),
     .xtx_req_axc        (xtx_req_axc[0]),
     .xtx_req_tag        (xtx_req_tag[0]),
+    .xtx_req_frame0     (xtx_req_frame0[0]),
     .xtx_rsp_valid      (xtx_rsp_valid[0]),
     .xtx_rsp_tag        (xtx_rsp_tag[0]),
     .xtx_rsp_data       (xtx_rsp_data[0]),
@@ -416,9 +424,11 @@ module cpri_engine #(
     .xrx_valid          (xrx_valid[1]),
     .xrx_axc            (xrx_axc[1]),
     .xrx_data           (xrx_data[1]),
+    .xrx_frame0         (xrx_frame0[1]),
     .xtx_req_valid      (xtx_req_valid[1]),
     .xtx_req_axc        (xtx_req_axc[1]),
     .xtx_req_tag        (xtx_req_tag[1]),
+    .xtx_req_frame0     (xtx_req_frame0[1]),
     .xtx_rsp_valid      (xtx_rsp_valid[1]),
     .xtx_rsp_tag        (xtx_rsp_tag[1]),
     .xtx_rsp_data       (xtx_rsp_data[1]),
@@ -469,9 +479,11 @@ module cpri_engine #(
     .xrx_valid          (xrx_valid[2]),
     .xrx_axc            (xrx_axc[2]),
     .xrx_data           (xrx_data[2]),
+    .xrx_frame0         (xrx_frame0[2]),
     .xtx_req_valid      (xtx_req_valid[2]),
     .xtx_req_axc        (xtx_req_axc[2]),
     .xtx_req_tag        (xtx_req_tag[2]),
+    .xtx_req_frame0     (xtx_req_frame0[2]),
     .xtx_rsp_valid      (xtx_rsp_valid[2]),
     .xtx_rsp_tag        (xtx_rsp_tag[2]),
     .xtx_rsp_data       (xtx_rsp_data[2]),
@@ -522,9 +534,11 @@ module cpri_engine #(
     .xrx_valid          (xrx_valid[3]),
     .xrx_axc            (xrx_axc[3]),
     .xrx_data           (xrx_data[3]),
+    .xrx_frame0         (xrx_frame0[3]),
     .xtx_req_valid      (xtx_req_valid[3]),
     .xtx_req_axc        (xtx_req_axc[3]),
     .xtx_req_tag        (xtx_req_tag[3]),
+    .xtx_req_frame0     (xtx_req_frame0[3]),
     .xtx_rsp_valid      (xtx_rsp_valid[3]),
     .xtx_rsp_tag        (xtx_rsp_tag[3]),
     .xtx_rsp_data       (xtx_rsp_data[3]),

@@ -13,9 +13,11 @@ module cpri_port (
   output logic        xrx_valid,
   output logic [5:0]  xrx_axc,
   output logic [31:0] xrx_data,
+  output logic        xrx_frame0,
   output logic        xtx_req_valid,
   output logic [5:0]  xtx_req_axc,
   output logic [3:0]  xtx_req_tag,
+  output logic        xtx_req_frame0,
   input  logic        xtx_rsp_valid,
   input  logic [3:0]  xtx_rsp_tag,
   input  logic [31:0] xtx_rsp_data,
@@ -167,12 +169,15 @@ module cpri_port (
   logic [31:0] cw_data;
   logic        aligned_valid;
   logic [6:0]  aligned_block;
+  logic        aligned_frame0;
   logic [63:0] aligned_data;
+  logic        aligned_restart;
   logic        rx_align_error;
   logic [31:0] align_pos;
   logic        xrx_valid_int;
   logic [5:0]  xrx_axc_int;
   logic [31:0] xrx_data_int;
+  logic        xrx_frame0_int;
   logic        rx_map_error;
   logic        tx_map_error;
   logic        rx_map_valid;
@@ -187,6 +192,7 @@ module cpri_port (
   logic        req_valid;
   logic [5:0]  req_axc;
   logic [3:0]  req_tag;
+  logic        req_frame0;
   logic        pack_wr_valid;
   logic [8:0]  pack_wr_pos;
   logic [63:0] pack_wr_data;
@@ -281,9 +287,11 @@ module cpri_port (
       out_xrx_valid      <= 1'b0;
       xrx_axc            <= 6'd0;
       xrx_data           <= 32'd0;
+      xrx_frame0         <= 1'b0;
       out_req_valid      <= 1'b0;
       xtx_req_axc        <= 6'd0;
       xtx_req_tag        <= 4'd0;
+      xtx_req_frame0     <= 1'b0;
       out_cwrx_valid     <= 1'b0;
       cwrx_kind          <= 2'd0;
       cwrx_data          <= 32'd0;
@@ -297,9 +305,11 @@ module cpri_port (
       out_xrx_valid      <= xrx_valid_int;
       xrx_axc            <= xrx_axc_int;
       xrx_data           <= xrx_data_int;
+      xrx_frame0         <= xrx_frame0_int;
       out_req_valid      <= req_valid;
       xtx_req_axc        <= req_axc;
       xtx_req_tag        <= req_tag;
+      xtx_req_frame0     <= req_frame0;
       out_cwrx_valid     <= cw_valid;
       cwrx_kind          <= cw_kind;
       cwrx_data          <= cw_data;
@@ -521,28 +531,33 @@ module cpri_port (
     .rx_sync     (rx_synced),
     .out_valid   (aligned_valid),
     .out_block   (aligned_block),
+    .out_frame0  (aligned_frame0),
     .out_data    (aligned_data),
+    .out_restart (aligned_restart),
     .align_error (rx_align_error),
     .align_pos   (align_pos)
   );
 
   unpacker u_unpacker (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .in_valid  (aligned_valid),
-    .in_block  (aligned_block),
-    .in_data   (aligned_data),
-    .axc_limit (in_axc_limit),
-    .map_valid (rx_map_valid),
-    .map_write (map_write),
-    .map_index (map_index),
-    .map_wdata (map_wdata),
-    .map_done  (rx_map_done),
-    .map_rdata (rx_map_rdata),
-    .xrx_valid (xrx_valid_int),
-    .xrx_axc   (xrx_axc_int),
-    .xrx_data  (xrx_data_int),
-    .map_error (rx_map_error)
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .in_valid   (aligned_valid),
+    .in_block   (aligned_block),
+    .in_frame0  (aligned_frame0),
+    .in_data    (aligned_data),
+    .in_restart (aligned_restart),
+    .axc_limit  (in_axc_limit),
+    .map_valid  (rx_map_valid),
+    .map_write  (map_write),
+    .map_index  (map_index),
+    .map_wdata  (map_wdata),
+    .map_done   (rx_map_done),
+    .map_rdata  (rx_map_rdata),
+    .xrx_valid  (xrx_valid_int),
+    .xrx_axc    (xrx_axc_int),
+    .xrx_data   (xrx_data_int),
+    .xrx_frame0 (xrx_frame0_int),
+    .map_error  (rx_map_error)
   );
 
   // Transmit core units
@@ -563,6 +578,7 @@ module cpri_port (
     .req_valid  (req_valid),
     .req_axc    (req_axc),
     .req_tag    (req_tag),
+    .req_frame0 (req_frame0),
     .rsp_valid  (in_rsp_valid),
     .rsp_tag    (in_rsp_tag),
     .rsp_data   (in_rsp_data),

@@ -6,10 +6,7 @@ module packer (
   input  logic        enable,
   input  logic        tmr_strobe,
   input  logic [6:0]  tmr_block,
-  // Only the frame number modulo 16 sets the buffer position.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  tmr_bf,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [6:0]  axc_limit,
   input  logic        map_valid,
   input  logic        map_write,
@@ -20,6 +17,7 @@ module packer (
   output logic        req_valid,
   output logic [5:0]  req_axc,
   output logic [3:0]  req_tag,
+  output logic        req_frame0,
   input  logic        rsp_valid,
   input  logic [3:0]  rsp_tag,
   input  logic [31:0] rsp_data,
@@ -57,6 +55,8 @@ module packer (
   logic        walk_trigger;
   logic        walk_waiting;
   logic [8:0]  waiting_base;
+  logic        waiting_frame0;
+  logic        walk_frame0;
   logic [3:0]  next_frame;
   logic [3:0]  base_row;
 
@@ -125,6 +125,7 @@ module packer (
   logic        issue_go;
   logic [5:0]  issue_left;
   logic [12:0] issue_pos;
+  logic        issue_frame0;
   logic        issue_first;
   logic [5:0]  left_now;
   logic [12:0] pos_now;
@@ -214,15 +215,19 @@ module packer (
       walk_base    <= 9'd0;
       walk_waiting <= 1'b0;
       waiting_base <= 9'd0;
+      waiting_frame0 <= 1'b0;
+      walk_frame0  <= 1'b0;
     end else begin
       if (walk_trigger) begin
         walk_waiting <= 1'b1;
         waiting_base <= {base_row, 5'd6};
+        waiting_frame0 <= tmr_bf == 8'd255;
       end
       if (!walk_busy && walk_waiting) begin
         walk_busy <= 1'b1;
         walk_step <= 7'd0;
         walk_base <= waiting_base;
+        walk_frame0 <= waiting_frame0;
         if (!walk_trigger) begin
           walk_waiting <= 1'b0;
         end
@@ -320,10 +325,11 @@ module packer (
         s2_code   <= ram_rdata[27:26];
         s2_error  <= ({1'b0, ram_rdata[6:1]} >= axc_limit) || (ram_rdata[25:20] == 6'd0);
       end else begin
+        // A start marker carries the frame-0 flag of its walk in the sample count.
         s2_enable <= 1'b0;
         s2_axc    <= 6'd0;
         s2_first  <= {4'd0, walk_base};
-        s2_count  <= 6'd0;
+        s2_count  <= {5'd0, walk_frame0};
         s2_code   <= 2'd0;
         s2_error  <= 1'b0;
       end
@@ -472,17 +478,23 @@ module packer (
       issue_ptr  <= 5'd0;
       issue_left <= 6'd0;
       issue_pos  <= 13'd0;
+      issue_frame0 <= 1'b0;
       req_valid  <= 1'b0;
       req_axc    <= 6'd0;
       req_tag    <= 4'd0;
+      req_frame0 <= 1'b0;
     end else begin
       req_valid <= 1'b0;
       if (issue_go) begin
         issue_ptr <= issue_ptr + 5'd1;
+        if (head_kind == KIND_START) begin
+          issue_frame0 <= head_count[0];
+        end
         if (head_kind == KIND_ENTRY) begin
           req_valid  <= 1'b1;
           req_axc    <= head_axc;
           req_tag    <= issue_ptr[3:0];
+          req_frame0 <= issue_frame0;
           issue_left <= left_now - 6'd1;
           issue_pos  <= pos_now + {7'd0, step_bits};
         end

@@ -15,7 +15,9 @@ module rx_align (
   input  logic        rx_sync,
   output logic        out_valid,
   output logic [6:0]  out_block,
+  output logic        out_frame0,
   output logic [63:0] out_data,
+  output logic        out_restart,
   output logic        align_error,
   output logic [31:0] align_pos
 );
@@ -33,6 +35,12 @@ module rx_align (
   logic [6:0]  delay_blocks;
   logic [2:0]  delay_frames_next;
   logic [8:0]  delay_offset_next;
+
+  // Read start at a hyperframe of the read position
+  logic        sync_last;
+  logic        armed;
+  logic        reading;
+  logic        start_here;
 
   // Timer position stage
   logic        time_valid;
@@ -131,6 +139,34 @@ module rx_align (
     end
   end
 
+  // Start reading at block 0 of basic frame 0 of the read position, once such a block has arrived in
+  // FRAME_SYNC. The hyperframe start that brought the port into FRAME_SYNC arrived before it and was
+  // never written, so reading waits for the next one.
+  assign start_here = tmr_strobe && tmr_running && tmr_block == delay_blocks
+                      && tmr_bf == {5'd0, delay_frames} && armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_last   <= 1'b0;
+      armed       <= 1'b0;
+      reading     <= 1'b0;
+      out_restart <= 1'b0;
+    end else begin
+      sync_last   <= rx_sync;
+      out_restart <= rx_sync && !sync_last;
+      if (!rx_sync) begin
+        armed <= 1'b0;
+      end else if (word_valid && word_pos == 15'd0) begin
+        armed <= 1'b1;
+      end
+      if (!rx_sync) begin
+        reading <= 1'b0;
+      end else if (start_here) begin
+        reading <= 1'b1;
+      end
+    end
+  end
+
   // Take the timer position at each strobe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +179,7 @@ module rx_align (
     end else begin
       time_valid <= tmr_strobe && tmr_running;
       time_hfs   <= tmr_strobe && tmr_running && tmr_bf == 8'd0 && tmr_block == 7'd0;
-      time_read  <= tmr_strobe && tmr_running && rx_sync;
+      time_read  <= tmr_strobe && tmr_running && rx_sync && (reading || start_here);
       if (tmr_strobe) begin
         time_position   <= {1'b0, tmr_bf, 6'd0} + {2'b0, tmr_bf, 5'd0} + {8'd0, tmr_block};
         time_block_diff <= {1'b0, tmr_block} - {1'b0, delay_blocks};
@@ -326,6 +362,7 @@ module rx_align (
     if (!rst_n) begin
       out_valid   <= 1'b0;
       out_block   <= 7'd0;
+      out_frame0  <= 1'b0;
       out_data    <= 64'd0;
       align_error <= 1'b0;
       align_pos   <= 32'd0;
@@ -333,8 +370,9 @@ module rx_align (
       out_valid   <= read_done;
       align_error <= read_done && !read_ok;
       if (read_done) begin
-        out_block <= read_block;
-        out_data  <= read_ok ? ram_rdata[read_odd] : 64'd0;
+        out_block  <= read_block;
+        out_frame0 <= read_bf == 8'd0;
+        out_data   <= read_ok ? ram_rdata[read_odd] : 64'd0;
       end
       if (read_hfs) begin
         align_pos <= {read_done && read_ok, 7'd0,

@@ -5,7 +5,9 @@ module unpacker (
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [6:0]  in_block,
+  input  logic        in_frame0,
   input  logic [63:0] in_data,
+  input  logic        in_restart,
   input  logic [6:0]  axc_limit,
   input  logic        map_valid,
   input  logic        map_write,
@@ -16,6 +18,7 @@ module unpacker (
   output logic        xrx_valid,
   output logic [5:0]  xrx_axc,
   output logic [31:0] xrx_data,
+  output logic        xrx_frame0,
   output logic        map_error
 );
 
@@ -45,6 +48,12 @@ module unpacker (
   logic [4:0]  write_slot;
   logic [4:0]  frame_slot;
   logic [7:0]  frame_words;
+
+  // Frame-0 flag of each frame in the ring, oldest first
+  logic [3:0]  flag_frame0;
+  logic [1:0]  flag_write;
+  logic [1:0]  flag_read;
+  logic        sample_frame0;
 
   // Map macro port
   logic        ram_ce;
@@ -136,6 +145,7 @@ module unpacker (
   // Ring read
   logic        fetch_valid;
   logic        fetch_overrun;
+  logic        fetch_frame0;
   logic [5:0]  fetch_axc;
   logic [1:0]  fetch_code;
   logic [5:0]  fetch_offset;
@@ -148,12 +158,14 @@ module unpacker (
   // Funnel shifter
   logic        shift1_valid;
   logic        shift1_overrun;
+  logic        shift1_frame0;
   logic [5:0]  shift1_axc;
   logic [1:0]  shift1_code;
   logic [5:0]  shift1_offset;
   logic [127:0] shift1_window;
   logic        shift2_valid;
   logic        shift2_overrun;
+  logic        shift2_frame0;
   logic [5:0]  shift2_axc;
   logic [1:0]  shift2_code;
   logic [2:0]  shift2_offset;
@@ -164,10 +176,12 @@ module unpacker (
   logic [15:0] sample_q;
 
   // Restart on the first word and on every break in the block numbers. The frame of that
-  // word is dropped, because its walk could not start a frame ahead.
+  // word is dropped, because its walk could not start a frame ahead. The alignment buffer
+  // announces a new run of words before its first word, which is block 0, so that run
+  // loses no frame.
   assign in_continues = started && in_block == expected_block;
   assign in_starts    = in_block == 7'd0;
-  assign flush        = in_valid && !in_continues;
+  assign flush        = in_restart || (in_valid && !in_continues);
   assign frame_token  = in_valid && in_continues && in_starts;
   assign ring_write   = in_valid && in_continues && (framed || in_starts) && in_block >= FIRST_PAYLOAD;
 
@@ -176,12 +190,39 @@ module unpacker (
       started        <= 1'b0;
       framed         <= 1'b0;
       expected_block <= 7'd0;
+    end else if (in_restart) begin
+      started        <= 1'b1;
+      framed         <= 1'b0;
+      expected_block <= 7'd0;
     end else if (in_valid) begin
       started        <= 1'b1;
       framed         <= in_continues && (framed || in_starts);
       expected_block <= (in_block == LAST_BLOCK) ? 7'd0 : in_block + 7'd1;
     end
   end
+
+  // Queue each frame's flag at its first payload word and drop it when the frame closes
+  always_ff @(posedge clk) begin
+    if (ring_write && in_block == FIRST_PAYLOAD) begin
+      flag_frame0[flag_write] <= in_frame0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      flag_write <= 2'd0;
+      flag_read  <= 2'd0;
+    end else begin
+      if (ring_write && in_block == FIRST_PAYLOAD) begin
+        flag_write <= flag_write + 2'd1;
+      end
+      if (frame_close) begin
+        flag_read <= flag_read + 2'd1;
+      end
+    end
+  end
+
+  assign sample_frame0 = flag_frame0[flag_read];
 
   // Store payload words
   always_ff @(posedge clk) begin
@@ -512,6 +553,7 @@ module unpacker (
     if (!rst_n || flush) begin
       fetch_valid   <= 1'b0;
       fetch_overrun <= 1'b0;
+      fetch_frame0  <= 1'b0;
       fetch_axc     <= 6'd0;
       fetch_code    <= 2'd0;
       fetch_offset  <= 6'd0;
@@ -522,6 +564,7 @@ module unpacker (
       fetch_valid <= sample_issue;
       if (sample_issue) begin
         fetch_overrun <= sample_age >= RING_WORDS;
+        fetch_frame0  <= sample_frame0;
         fetch_axc     <= sample_axc;
         fetch_code    <= sample_code;
         fetch_offset  <= sample_first[5:0];
@@ -540,6 +583,7 @@ module unpacker (
     if (!rst_n || flush) begin
       shift1_valid   <= 1'b0;
       shift1_overrun <= 1'b0;
+      shift1_frame0  <= 1'b0;
       shift1_axc     <= 6'd0;
       shift1_code    <= 2'd0;
       shift1_offset  <= 6'd0;
@@ -548,6 +592,7 @@ module unpacker (
       shift1_valid <= fetch_valid;
       if (fetch_valid) begin
         shift1_overrun <= fetch_overrun;
+        shift1_frame0  <= fetch_frame0;
         shift1_axc     <= fetch_axc;
         shift1_code    <= fetch_code;
         shift1_offset  <= fetch_offset;
@@ -567,6 +612,7 @@ module unpacker (
     if (!rst_n) begin
       shift2_valid   <= 1'b0;
       shift2_overrun <= 1'b0;
+      shift2_frame0  <= 1'b0;
       shift2_axc     <= 6'd0;
       shift2_code    <= 2'd0;
       shift2_offset  <= 3'd0;
@@ -575,6 +621,7 @@ module unpacker (
       shift2_valid <= shift1_valid;
       if (shift1_valid) begin
         shift2_overrun <= shift1_overrun;
+        shift2_frame0  <= shift1_frame0;
         shift2_axc     <= shift1_axc;
         shift2_code    <= shift1_code;
         shift2_offset  <= shift1_offset[2:0];
@@ -609,13 +656,15 @@ module unpacker (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xrx_valid <= 1'b0;
-      xrx_axc   <= 6'd0;
-      xrx_data  <= 32'd0;
+      xrx_valid  <= 1'b0;
+      xrx_axc    <= 6'd0;
+      xrx_data   <= 32'd0;
+      xrx_frame0 <= 1'b0;
     end else begin
       xrx_valid <= shift2_valid;
       if (shift2_valid) begin
-        xrx_axc  <= shift2_axc;
+        xrx_axc    <= shift2_axc;
+        xrx_frame0 <= shift2_frame0;
         xrx_data <= shift2_overrun ? 32'd0 : {sample_q, sample_i};
       end
     end

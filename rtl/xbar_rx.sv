@@ -8,11 +8,13 @@ module xbar_rx (
   input  logic [3:0]       xrx_valid,
   input  logic [3:0][5:0]  xrx_axc,
   input  logic [3:0][31:0] xrx_data,
+  input  logic [3:0]       xrx_frame0,
 
   // registered samples to the contexts
   output logic [3:0]       sample_valid,
   output logic [3:0][5:0]  sample_axc,
   output logic [3:0][31:0] sample_data,
+  output logic [3:0]       sample_frame0,
 
   // whole-word writes from the contexts, one per port
   input  logic [3:0]       word_valid,
@@ -50,6 +52,7 @@ module xbar_rx (
   always_ff @(posedge clk) begin
     sample_axc <= xrx_axc;
     sample_data <= xrx_data;
+    sample_frame0 <= xrx_frame0;
   end
 
   // bank access registers beside each bank

@@ -8,11 +8,13 @@ module xbar_tx (
   input  logic [3:0]       xtx_req_valid,
   input  logic [3:0][5:0]  xtx_req_axc,
   input  logic [3:0][3:0]  xtx_req_tag,
+  input  logic [3:0]       xtx_req_frame0,
 
   // registered requests to the contexts
   output logic [3:0]       request_valid,
   output logic [3:0][5:0]  request_axc,
   output logic [3:0][3:0]  request_tag,
+  output logic [3:0]       request_frame0,
 
   // jobs from the contexts, one per port
   input  logic [3:0]       job_valid,
@@ -68,6 +70,7 @@ module xbar_tx (
   always_ff @(posedge clk) begin
     request_axc <= xtx_req_axc;
     request_tag <= xtx_req_tag;
+    request_frame0 <= xtx_req_frame0;
   end
 
   // job queue of each port

@@ -90,7 +90,7 @@ reason = "each raw reset clears its reset synchronizers asynchronously, and they
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n"]
-to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_rx_fifo.*", "u_lane_rx.*", "u_lane_tx.*", "u_lane_test.*", "u_delay_capture.*", "u_status_sync.*", "u_ctrl_sync.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xtx_req_axc", "xtx_req_tag", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last", "lane_rx_lock_pin", "lane_fifo_toggle"]
+to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_rx_fifo.*", "u_lane_rx.*", "u_lane_tx.*", "u_lane_test.*", "u_delay_capture.*", "u_status_sync.*", "u_ctrl_sync.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last", "lane_rx_lock_pin", "lane_fifo_toggle"]
 modes = ["func"]
 reason = "these registers reset synchronously from a reset_sync output. Its test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge. The raw core reset also gates the outgoing valids and takes after their registers, which the functional constraints bound to one core cycle"
 
