@@ -24,7 +24,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axil", "+test=reset_lane", "+test=relink", "+test=rtd", "+test=cm_vendor", "+test=map_errors", "+test=loopback_prbs", "+test=contention", "+test=regs"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axil", "+test=reset_lane", "+test=relink", "+test=rtd", "+test=cm_vendor", "+test=map_errors", "+test=loopback_prbs", "+test=contention", "+test=streams", "+test=regs"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cpri_tb_pkg.sv",
