@@ -41,8 +41,7 @@ export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-PLAN_SETTINGS = PARTITION PARTITION_CHANNEL NORTH_BAND BAND_UTILIZATION BAND_MIN BANK_BAND_BOTTOM \
-  PORT_BUFFER CASE_PORTS SLEW_MARGIN
+PLAN_SETTINGS = PARTITION PARTITION_CHANNEL NORTH_BAND BAND_UTILIZATION BAND_MIN BANK_BAND_BOTTOM
 
 # power grid
 # The SoC feeds the top on M7, which joins the partitions' M6 pins.
@@ -96,9 +95,9 @@ export SRAM_ADDRESS_PINS = addr_in*
 export TIMING_SETUP_MARGIN = 50
 export HOLD_SLACK_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 10
-# Sign-off's extraction read slew up to 4% above the flow's on routed nets, so repair keeps 10% of
-# each slew limit in hand.
-export SLEW_MARGIN = 10
+# Slew is repaired without a margin, as in run 06, whose slew misses at sign-off lay on the case
+# ports' nets alone (run 09). Those nets now get their own repair at global routing.
+export SLEW_MARGIN =
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

@@ -28,10 +28,7 @@ export LANE_BAND_MIN = 12
 # synthesis merged across the units outside it, and global routing then overflowed along the
 # band's lower edge over 13% of the die. The SerDes pins on the north edge hold the lane logic there.
 export LANE_BAND_FENCE = 0
-# The stage lists of the build do not name the port buffers, the slew margin or the map straps, so
-# they count with the floorplan's settings, and a change to them rebuilds the layout from there.
-PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE \
-  PORT_BUFFER CASE_PORTS SLEW_MARGIN PDN_DENSE_MACROS PDN_DENSE_M5_PITCH
+PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE
 export PIN_LAYER_H = M4
 export PIN_LAYER_V = M5
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

@@ -16,19 +16,21 @@ estimate_parasitics -global_routing
 report_corner_slack
 global_route -start_incremental
 repair_design -slew_margin [setting SLEW_MARGIN 0]
-repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN)
-set before [cell_names]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-report_hold_cells global_route $before
 
 # Repair the trees below the inputs held by case analysis. The timer gives a constant net no slew,
-# so the repairs above neither see nor mend them, while sign-off reads their slew in every mode.
+# so the repair above neither sees nor mends them, while sign-off reads their slew in every mode.
+# Timing repair comes after, because this repair buffers the functional nets once more as well.
 set case_ports [setting CASE_PORTS ""]
 if {[llength $case_ports]} {
   unset_case_analysis [get_ports $case_ports]
   repair_design -slew_margin [setting SLEW_MARGIN 0]
   read_constraints
 }
+
+repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN)
+set before [cell_names]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_hold_cells global_route $before
 
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file [report_file global_route_congestion.rpt]
