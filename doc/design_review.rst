@@ -8,6 +8,13 @@ and the specification was changed to fix it. A serious fault breaks a requiremen
 or at sign-off, and a lesser one costs a corner case or some margin. Any later change to the
 architecture is checked in the same way.
 
+DR-16 to DR-21 come from a second reading of the plan, made after both levels had been routed once.
+Each case was turned into a directed test and run on the design as it stood. DR-16, DR-17 and DR-21
+were already handled by the design, though the specification's text still described the plan's
+scheme for DR-16 and DR-17. DR-18 was handled except for an access accepted just before a core reset,
+which was carried out after it; DR-19 and DR-20 failed. All three were fixed. The test of DR-17 found
+DR-22, which is open.
+
 The last column names the testbench run, the assertion or the flow check that covers each fault, and
 what it showed. A cover marked open has not been done in full.
 
@@ -25,8 +32,8 @@ what it showed. A cover marked open has not been done in full.
        cycle. Without an order among ports, ports 1 to 3 get every word 1 to 3 cycles after the depth
        that the transmit advance assumes. A random model put 15 to 58% of one port's words late.
      - Serious
-     - Each bank serves the ports round robin with one outstanding request each, so contention adds at
-       most 3 cycles. The packer requests 10 cycles ahead and writes returned words by address.
+     - Each bank serves the ports round robin, so contention adds at most 3 cycles. The packer works a
+       whole basic frame ahead with tagged requests and puts the returns back in order (DR-16, DR-17).
      - Testbench run ``contention``, four identical ports with equal advances, every sample checked:
        passes (run 05)
    * - DR-2
@@ -137,3 +144,65 @@ what it showed. A cover marked open has not been done in full.
      - Flat timing of the hierarchy: the script exists and fails on its damaged case, but has not run
        on the routed levels yet (open). The partition alone reads +9.02 ps (run 04), short of its
        10 ps aim
+   * - DR-16
+     - A container of 15-bit components fills 60 line bits a bank word, so line word 0 takes all of
+       one bank word and 4 bits of the next. Requested from two banks, the second word can return
+       first, and written by address into a macro without a write mask, the two overwrite each other.
+     - Serious
+     - Each sample is requested with a tag, and the packer retires the returns in request order from a
+       16-slot reorder buffer into its funnel shifter, which writes only complete line words.
+     - Testbench run ``streams``, case 1: 15-bit and 12-bit containers on four identical ports with
+       bank contention, every line bit compared: no line bit differed up to the first underflow, but the run fails on the stream limit of DR-22 (run 10)
+   * - DR-17
+     - With one outstanding request per port and bank and a round trip of about 12 cycles, a port gets
+       at most 0.33 words a cycle, short of the 0.37 that full load needs during the data blocks.
+     - Serious
+     - Up to 16 tagged requests per port, one a cycle, and the packer walks each basic frame's map a
+       whole frame ahead, so container density does not change the rate that it needs.
+     - Testbench run ``streams``, case 2: 180 packed 8-bit samples a frame on all four ports at full
+       load, no underflow and exact data: fails, s_axis busy 65.5% against 69.0%, on the stream side (DR-22, open, run 10)
+   * - DR-18
+     - After an odd number of register accesses, a reset of one clock domain alone leaves the two ends
+       of the request toggle unequal, so the core sees an access that nobody made, and a core reset
+       between request and answer hangs the processor's bus.
+     - Serious
+     - Both ends of the handshake are reset from either pin, the AXI4-Lite readies stay low until the
+       core side is out of reset, and an access cut off by a core reset is answered with SLVERR.
+     - Testbench runs ``reset_core`` and ``reset_axil``, case 3: no access repeated after either reset,
+       and an access in flight answered SLVERR: passes (run 10)
+   * - DR-19
+     - A carrier of one sample a basic frame loses its link with one sample of a beat held. After the
+       relink, that sample leads the next beat, and every later sample moves by one place and by a
+       multiple of 260 ns in time.
+     - Serious
+     - Reading restarts at a hyperframe start after FRAME_SYNC, and a receive context drops a partial
+       beat when its first sample of basic frame 0 arrives, so each hyperframe starts a beat.
+     - Testbench run ``relink``, case 4: a link dropped after a partial beat, with beats on the
+       4-sample grid and the same delay from the line after the relink: passes, 579.3 ns from the line before the drop and 578.3 ns after (run 10)
+   * - DR-20
+     - A transmit beat dropped on a full context lets the next beat take its place, so the carrier is
+       sent one beat early until a core reset. An empty context shifts it the other way.
+     - Serious
+     - A mark on ``s_axis_tuser`` gives each carrier's first beat of a hyperframe. A drop or an
+       underflow empties the context, which waits for the next mark and starts it at basic frame 0.
+       A hyperframe mark, rather than a radio-frame one, bounds the loss to 66.7 us.
+     - Testbench run ``regs``, case 5: a dropped beat and an underflow, each followed by exact samples
+       from the next mark: passes (run 10)
+   * - DR-21
+     - Four links share one C&M interface each way with nothing to tell the link, so two links'
+       messages interleave on receive and a transmit word has no destination.
+     - Serious
+     - ``cm_tx_port`` and ``cm_rx_port`` name the link, each link has queues of four words, receive
+       serves the links round robin, and a word for a full transmit queue waits on the interface.
+     - Testbench run ``cm_vendor``, case 6: words for ports 0 and 2 in one hyperframe kept apart and in
+       order: passes (run 10)
+   * - DR-22
+     - Four ports with equal maps read their transmit contexts in lockstep, so their requests meet on
+       one bank after another during the data blocks. Port reads have priority, and the stream side
+       stalls while any bank's write queue is above its level, so ``s_axis`` takes 62 to 66% of
+       cycles against the 69.1% of full load, and the contexts run dry.
+     - Serious
+     - Open. Spreading each packer's requests over the basic frame (at most three in four cycles is
+       still 0.75 samples a cycle against 0.69 needed), or a space check per bank on the stream side,
+       would leave the stream its share of every bank.
+     - Testbench runs ``contention`` and ``streams``: fail (run 10)

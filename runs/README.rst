@@ -117,3 +117,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - 8 (M4.S.2)
      - 166,682 cells, 20,735 um2
+   * - 10
+     - fe540f4
+     - cpri_engine
+     - bench, review cases
+     - none
+     - none
+     - none
+     - none
+     - 10 of 12 runs pass
