@@ -53,10 +53,10 @@ module xbar_tx (
 
   // A port has at most 16 requests outstanding, so its job queue and head never overflow.
   localparam int JOB_DEPTH = 16;
-  localparam int WRITE_DEPTH = 8;
+  localparam int WRITE_DEPTH = 16;
 
   // Up to six beats are accepted after the queue level is sampled, one word per bank each.
-  localparam int SPACE_LEVEL = 2;
+  localparam int SPACE_LEVEL = 10;
 
   // capture the partition requests
   always_ff @(posedge clk) begin
@@ -204,10 +204,10 @@ module xbar_tx (
     logic [7:0]  write_row_q  [WRITE_DEPTH];
     logic [63:0] write_data_q [WRITE_DEPTH];
     logic [3:0]  write_slot_q [WRITE_DEPTH];
-    logic [2:0]  write_head;
-    logic [2:0]  write_tail;
-    logic [3:0]  write_count;
-    logic [3:0]  write_count_d;
+    logic [3:0]  write_head;
+    logic [3:0]  write_tail;
+    logic [4:0]  write_count;
+    logic [4:0]  write_count_d;
     logic        write_push;
     logic        write_pop;
     logic [3:0]  wants;
@@ -236,8 +236,8 @@ module xbar_tx (
 
     // Port reads go first; the stream write waits for a free cycle.
     assign write_push = write_valid & (write_pair == 1'(b / 2));
-    assign write_pop = !(|wants) & (write_count != 4'd0);
-    assign write_count_d = write_count + {3'd0, write_push} - {3'd0, write_pop};
+    assign write_pop = !(|wants) & (write_count != 5'd0);
+    assign write_count_d = write_count + {4'd0, write_push} - {4'd0, write_pop};
 
     always_ff @(posedge clk) begin
       if (write_push) begin
@@ -261,10 +261,10 @@ module xbar_tx (
         if (|wants) begin
           turn <= chosen_port;
         end
-        write_head <= write_head + {2'd0, write_pop};
-        write_tail <= write_tail + {2'd0, write_push};
+        write_head <= write_head + {3'd0, write_pop};
+        write_tail <= write_tail + {3'd0, write_push};
         write_count <= write_count_d;
-        space[b] <= (write_count_d <= 4'(SPACE_LEVEL));
+        space[b] <= (write_count_d <= 5'(SPACE_LEVEL));
         bank_ce_q[b] <= (|wants) | write_pop;
         bank_we_q[b] <= write_pop;
         written_valid[b] <= write_pop;
