@@ -13,7 +13,7 @@ Each case was turned into a directed test and run on the design as it stood. DR-
 were already handled by the design, though the specification's text still described the plan's
 scheme for DR-16 and DR-17. DR-18 was handled except for an access accepted just before a core reset,
 which was carried out after it; DR-19 and DR-20 failed. All three were fixed. The test of DR-17 found
-DR-22, which is open.
+DR-22, which was fixed after RTL freeze.
 
 The last column names the testbench run, the assertion or the flow check that covers each fault, and
 what it showed. A cover marked open has not been done in full.
@@ -152,7 +152,8 @@ what it showed. A cover marked open has not been done in full.
      - Each sample is requested with a tag, and the packer retires the returns in request order from a
        16-slot reorder buffer into its funnel shifter, which writes only complete line words.
      - Testbench run ``streams``, case 1: 15-bit and 12-bit containers on four identical ports with
-       bank contention, every line bit compared: no line bit differed up to the first underflow, but the run fails on the stream limit of DR-22 (run 10)
+       bank contention, every line bit compared: passes (run 11); in run 10 it stopped on the stream
+       limit of DR-22 first
    * - DR-17
      - With one outstanding request per port and bank and a round trip of about 12 cycles, a port gets
        at most 0.33 words a cycle, short of the 0.37 that full load needs during the data blocks.
@@ -160,7 +161,7 @@ what it showed. A cover marked open has not been done in full.
      - Up to 16 tagged requests per port, one a cycle, and the packer walks each basic frame's map a
        whole frame ahead, so container density does not change the rate that it needs.
      - Testbench run ``streams``, case 2: 180 packed 8-bit samples a frame on all four ports at full
-       load, no underflow and exact data: fails, s_axis busy 65.5% against 69.0%, on the stream side (DR-22, open, run 10)
+       load, no underflow and exact data: passes at 69.12% busy (run 11); in run 10 it found DR-22
    * - DR-18
      - After an odd number of register accesses, a reset of one clock domain alone leaves the two ends
        of the request toggle unequal, so the core sees an access that nobody made, and a core reset
@@ -202,7 +203,8 @@ what it showed. A cover marked open has not been done in full.
        stalls while any bank's write queue is above its level, so ``s_axis`` takes 62 to 66% of
        cycles against the 69.1% of full load, and the contexts run dry.
      - Serious
-     - Open. Spreading each packer's requests over the basic frame (at most three in four cycles is
-       still 0.75 samples a cycle against 0.69 needed), or a space check per bank on the stream side,
-       would leave the stream its share of every bank.
-     - Testbench runs ``contention`` and ``streams``: fail (run 10)
+     - Each bank's stream write queue holds 16 words instead of 8, and ``s_axis`` stalls only above 10,
+       so a burst of port reads on one bank no longer stops the stream. Pacing the packers' requests
+       instead made every run underflow and was not kept.
+     - Testbench runs ``contention`` and ``streams``: both pass, case 2 at 69.12% busy with 864 stall
+       cycles and 1,066 cycles with nothing to send in its window (run 11)
