@@ -126,3 +126,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - none
      - 10 of 12 runs pass
+   * - 11
+     - e5868ab
+     - cpri_port
+     - full sign-off, FAIL
+     - +161.0 / 0
+     - +13.9
+     - 0
+     - 0
+     - 6,081 um2, die 108.0 x 150.4 um, 53.7%
