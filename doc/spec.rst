@@ -267,7 +267,10 @@ Outline at 1.4 : 1                               91 x 127 um
 ===============================================  ==============
 
 Across the two ranges the routed utilization lands between 53% and 59%. The outline is therefore
-re-derived from the first routed partition and fixed at RTL freeze (design review DR-6). It is portrait
+re-derived from the first routed partition and fixed at RTL freeze (design review DR-6). At freeze
+the routed partition holds 6,137 um2 of standard cells with taps and 2,282 um2 of macros, 8,419 um2
+in all, in a core of 105.8 x 148.2 um (53.7%). At 56% that gives a core of 15,034 um2, or
+103.6 x 145.1 um at 1.4 : 1, the outline for the final layout. It is portrait
 because four partitions side by side then span about 390 um instead of 530 um, which shortens the
 crossbar.
 
