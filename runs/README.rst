@@ -135,3 +135,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0
      - 6,081 um2, die 108.0 x 150.4 um, 53.7%
+   * - 12
+     - 240ed9c
+     - cpri_engine
+     - sign-off without drc, FAIL
+     - +69.8 / 0
+     - +11.4
+     - 0
+     - not run
+     - 180,555 cells, 22,458 um2, die 474.2 x 299.2 um
