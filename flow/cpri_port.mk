@@ -16,6 +16,10 @@ export SCAN_GROWTH = 0.12
 export REPAIR_GROWTH = 0.16
 export TAP_SHARE = 0.02
 export CORE_ASPECT = 1.4
+# Outline fixed at RTL freeze from the routed areas of run 11 (cells with taps, and macros): a core of
+# 15,034 um2 at 56%, 103.6 x 145.1 um, and a die of 105.8 x 147.2 um within the 15,600 um2 goal.
+export ROUTED_CELL_AREA = 6136.7
+export ROUTED_MACRO_AREA = 2282.3
 export CORE_WIDTH =
 export CORE_HEIGHT =
 export CORE_MARGIN = 1.08
@@ -28,7 +32,7 @@ export LANE_BAND_MIN = 12
 # synthesis merged across the units outside it, and global routing then overflowed along the
 # band's lower edge over 13% of the die. The SerDes pins on the north edge hold the lane logic there.
 export LANE_BAND_FENCE = 0
-PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE
+PLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT ROUTED_CELL_AREA ROUTED_MACRO_AREA LANE_UNITS LANE_BAND_DENSITY LANE_BAND_MIN LANE_BAND_FENCE
 export PIN_LAYER_H = M4
 export PIN_LAYER_V = M5
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

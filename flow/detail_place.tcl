@@ -6,8 +6,21 @@ load_design
 flow_hook detail_place
 
 # buffer the ports where the level names a port buffer
+# Keep each port buffer through every later repair, which would otherwise remove or resize it.
 set port_buffer [setting PORT_BUFFER ""]
-if {$port_buffer ne ""} { buffer_ports -inputs -outputs -buffer_cell $port_buffer }
+if {$port_buffer ne ""} {
+  set existing [dict create]
+  foreach inst [[block] getInsts] { dict set existing [$inst getName] 1 }
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  set kept 0
+  foreach inst [[block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "$kept port buffers kept dont_touch"
+}
 
 # buffer long and heavy nets, the scan enable among them
 estimate_parasitics -placement

@@ -31,8 +31,9 @@ if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
 } else {
   lassign [plan_outline $cell_area $macro_area] core_width core_height
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+# snap to the nearest whole site and row
+set sites [expr {int(round($core_width / $site_width))}]
+set rows [expr {int(round($core_height / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]

@@ -1,9 +1,16 @@
 # cpri_port floorplan plan
 
 # Size the core for the routed design: the synthesized cells grow for scan, repair, the clock tree
-# and taps, and together with the macros fill CORE_UTILIZATION of it.
+# and taps, and together with the macros fill CORE_UTILIZATION of it. Once the routed areas are
+# measured, they size the core instead.
 proc plan_outline {cell_area macro_area} {
-  set routed [expr {$cell_area * (1 + $::env(SCAN_GROWTH)) * (1 + $::env(REPAIR_GROWTH)) * (1 + $::env(TAP_SHARE))}]
+  if {$::env(ROUTED_CELL_AREA) ne ""} {
+    set routed $::env(ROUTED_CELL_AREA)
+    set macro_area $::env(ROUTED_MACRO_AREA)
+    puts [format "routed cells %.1f um2 and macros %.1f um2 measured at RTL freeze" $routed $macro_area]
+  } else {
+    set routed [expr {$cell_area * (1 + $::env(SCAN_GROWTH)) * (1 + $::env(REPAIR_GROWTH)) * (1 + $::env(TAP_SHARE))}]
+  }
   set area [expr {($routed + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
   set width [expr {sqrt($area / $::env(CORE_ASPECT))}]
   puts [format "routed cells %.1f um2 and macros %.1f um2 at %s%%: core %.1f um2" $routed $macro_area $::env(CORE_UTILIZATION) $area]
