@@ -28,6 +28,11 @@ HOLD_AREA_MAX := 10
 SETUP_MARGIN_PS := 50
 IR_DROP_TOTAL_PCT := 3.0
 
+# Every signal port but the clocks has its own buffer of this cell.
+PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
+CLOCK_PORTS_cpri_port := core_clk lane_clk
+CLOCK_PORTS_cpri_engine := core_clk axil_clk lane?_clk
+
 # Sequential cells that the kit update bans in SLVT. A clock gate counts, because it holds a latch.
 BANNED_SEQUENTIAL := DFF* SDF* DHL* DLL* ICG*
 HOLD_BUFFER_NAMES := hold*
@@ -58,14 +63,15 @@ own_layout_env = DESIGN_NAME=$(1) CHECK_DEF=build/$(1)/$(2).def CHECK_TIMING=bui
   ADDITIONAL_LEFS="$(if $(filter cpri_engine,$(1)),build/cpri_port/views/cpri_port.lef)" \
   UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
   SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) BANNED_SHARE_MAX=$(BANNED_SHARE_MAX) HOLD_AREA_MAX=$(HOLD_AREA_MAX) \
-  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) BANNED_SEQUENTIAL="$(BANNED_SEQUENTIAL)" HOLD_BUFFER_NAMES="$(HOLD_BUFFER_NAMES)"
+  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) BANNED_SEQUENTIAL="$(BANNED_SEQUENTIAL)" HOLD_BUFFER_NAMES="$(HOLD_BUFFER_NAMES)" \
+  PORT_BUFFER=$(PORT_BUFFER_CELL) CLOCK_PORTS="$(CLOCK_PORTS_$(1))"
 
 check-layout: $(foreach level,$(CHECK_LEVELS),check-layout-$(level))
 check-layout-%:
 	@mkdir -p $(CHECK_DIR)
 	@stage=$(call newest_stage,$*); if [ -z "$$stage" ]; then echo "[$*] no layout of $* is built"; exit 1; fi; \
 	  echo "[$*] layout figures of $$stage"; \
-	  $(call own_layout_env,$*,$${stage}) CHECK_ITEMS="cells timing" $(OPENROAD) -exit scripts/check_layout.tcl \
+	  $(call own_layout_env,$*,$${stage}) CHECK_ITEMS="cells timing ports" $(OPENROAD) -exit scripts/check_layout.tcl \
 	  > $(CHECK_DIR)/layout_$*.log 2>&1; status=$$?; $(call show_verdict,$$status,$(CHECK_DIR)/layout_$*.log)
 
 check-utilization:
@@ -81,6 +87,10 @@ check-layout-faults:
 	  CHECK_EDIT=tests/cases/layout_faults.tcl $(OPENROAD) -exit scripts/check_layout.tcl \
 	  > $(CHECK_DIR)/layout_faults.log 2>&1; status=$$?; \
 	  $(call expect_failure,$$status,$(CHECK_DIR)/layout_faults.log,"FAIL SLVT" "FAIL banned" "FAIL hold" "FAIL worst setup")
+	@echo "[cpri_port] port buffers of a damaged copy"
+	@$(call own_layout_env,cpri_port,detail_place) CHECK_ITEMS=ports CHECK_EDIT=tests/cases/port_faults.tcl \
+	  $(OPENROAD) -exit scripts/check_layout.tcl > $(CHECK_DIR)/port_faults.log 2>&1; status=$$?; \
+	  $(call expect_failure,$$status,$(CHECK_DIR)/port_faults.log,"FAIL port xtx_rsp_valid")
 
 # Scan shift through the stitched netlists. The kit's cell models come in one threshold voltage, so
 # each is renamed for the other two at run time.

@@ -26,7 +26,7 @@ set design [setting DESIGN_NAME]
 set items [setting CHECK_ITEMS]
 set def_file [setting CHECK_DEF]
 foreach item $items {
-  if {$item ni {utilization cells timing}} {
+  if {$item ni {utilization cells timing ports}} {
     puts "LAYOUT CHECK FAILED: unknown item $item"
     exit 1
   }
@@ -190,6 +190,52 @@ if {"timing" in $items} {
   set margin [setting SETUP_MARGIN_PS]
   set text [format "worst setup slack %.1f ps over %d reported paths (at %s), margin %s ps" $worst $paths $worst_endpoint $margin]
   if {$worst < $margin} { fault $text } else { pass $text }
+}
+
+# Every signal port but the clocks meets a port buffer alone: an input drives only the buffer's input,
+# and an output is driven by the buffer. An input that nothing reads needs none.
+if {"ports" in $items} {
+  set buffer_master [setting PORT_BUFFER]
+  set clock_ports [setting CLOCK_PORTS]
+  set buffered 0
+  set unbuffered 0
+  set unread 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set clock 0
+    foreach pattern $clock_ports {
+      if {[string match $pattern $name]} { set clock 1 }
+    }
+    if {$clock} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      fault "port $name is not connected"
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && ![llength [$net getITerms]]} {
+      incr unread
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} { lappend pins $iterm }
+    }
+    set good [expr {[llength $pins] == 1}]
+    if {$good} {
+      set inst [[lindex $pins 0] getInst]
+      set good [expr {[[$inst getMaster] getName] eq $buffer_master && [llength [$net getBTerms]] == 1}]
+    }
+    if {$good} {
+      incr buffered
+    } else {
+      set masters {}
+      foreach iterm $pins { lappend masters [[[$iterm getInst] getMaster] getName] }
+      fault "port $name meets [join $masters {, }], not one $buffer_master alone"
+      incr unbuffered
+    }
+  }
+  if {!$unbuffered} { pass "$buffered ports each with one $buffer_master, $unread inputs read by nothing" }
 }
 
 if {$faults} {
