@@ -65,6 +65,38 @@ if {$::env(PDN_BLOCKS) ne ""} {
 
 pdngen
 
+# Take out the M4 to M5 vias that stand within 0.1 um of an SRAM's pin edge. Where a strap runs over
+# the pin column, the via's M4 pad at the end of the macro's supply pin came 37 nm from the signal
+# wires that end on the pins, under M4's 40 nm end-to-end spacing. The supply pin keeps its vias to
+# the other straps that cross it.
+set clearance [dbu 0.1]
+set removed 0
+foreach inst [macros fakeram*] {
+  set pin_left ""
+  set pin_right ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {$pin_left eq "" || [$box xMin] < $pin_left} { set pin_left [$box xMin] }
+    if {$pin_right eq "" || [$box xMax] > $pin_right} { set pin_right [$box xMax] }
+  }
+  set bounds [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[[block] findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        if {[[$via getBottomLayer] getName] ne "M4"} continue
+        if {[$sbox yMax] < [$bounds yMin] || [$sbox yMin] > [$bounds yMax]} continue
+        if {[$sbox xMax] < $pin_left - $clearance || [$sbox xMin] > $pin_right + $clearance} continue
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed M4 to M5 vias taken out beside SRAM pin edges"
+
 check_supplies
 foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
 save_design
