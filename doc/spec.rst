@@ -270,7 +270,9 @@ Across the two ranges the routed utilization lands between 53% and 59%. The outl
 re-derived from the first routed partition and fixed at RTL freeze (design review DR-6). At freeze
 the routed partition holds 6,137 um2 of standard cells with taps and 2,282 um2 of macros, 8,419 um2
 in all, in a core of 105.8 x 148.2 um (53.7%). At 56% that gives a core of 15,034 um2, or
-103.6 x 145.1 um at 1.4 : 1, the outline for the final layout. It is portrait
+103.6 x 145.1 um at 1.4 : 1, the outline for the final layout. The floorplan plan takes these two
+measured areas (``ROUTED_CELL_AREA``, ``ROUTED_MACRO_AREA``) and snaps the core to the nearest whole
+site and row, 103.63 x 144.99 um, so the die is 105.79 x 147.15 um (15,567 um2). It is portrait
 because four partitions side by side then span about 390 um instead of 530 um, which shortens the
 crossbar.
 
@@ -326,7 +328,9 @@ Power grid and IR drop
 The standard-cell rails run on M1 and M2, and the partition's straps run on M5 and M6, with its supply
 pins (``VDD``, ``VSS``) on M6. The macros bring their supply on M4 stripes across the whole macro,
 which the M5 straps connect to. The top adds M7 straps over the partitions and its own area and is fed
-from the SoC grid on M7.
+from the SoC grid on M7. A strap that runs over an SRAM's pin column takes no via onto the macro's
+supply pins within 0.1 um of that column, because the via's M4 pad would stand closer than M4's 40 nm
+end-to-end spacing to the signal wires ending on the pins.
 
 The static IR-drop limit of 3% per rail is shared out between the levels, because a drop inside a
 partition adds to the drop of the top's grid that feeds it. A partition may drop 1.0% and the top
