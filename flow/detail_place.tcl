@@ -5,8 +5,17 @@ source [file join [file dirname [info script]] common.tcl]
 load_design
 flow_hook detail_place
 
-# buffer the ports where the level names a port buffer
-# Keep each port buffer through every later repair, which would otherwise remove or resize it.
+# Keep each port buffer and the net between it and its port through every later repair. With the
+# buffer alone kept, timing repair put a buffer of its own on the port's net and the port buffer
+# was taken out.
+proc keep_port_buffer {inst} {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+  }
+}
+
 set port_buffer [setting PORT_BUFFER ""]
 if {$port_buffer ne ""} {
   set existing [dict create]
@@ -15,11 +24,11 @@ if {$port_buffer ne ""} {
   set kept 0
   foreach inst [[block] getInsts] {
     if {![dict exists $existing [$inst getName]]} {
-      $inst setDoNotTouch 1
+      keep_port_buffer $inst
       incr kept
     }
   }
-  puts "$kept port buffers kept dont_touch"
+  puts "$kept port buffers and their port nets kept dont_touch"
 }
 
 # buffer long and heavy nets, the scan enable among them
@@ -30,8 +39,9 @@ repair_design -case_ports
 # its buffer here, after its net is repaired, and keeps it through later repair.
 if {$port_buffer ne ""} {
   foreach port [setting CASE_PORTS ""] {
-    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+    keep_port_buffer [[lindex [[[[block] findBTerm $port] getNet] getITerms] 0] getInst]
   }
 }
 

@@ -144,3 +144,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - not run
      - 180,555 cells, 22,458 um2, die 474.2 x 299.2 um
+   * - 13
+     - 45fc612
+     - cpri_engine
+     - synthesis of units, review
+     - none
+     - none
+     - none
+     - none
+     - 119,377 cells at NUM_AXC 24, 161,889 at 48
