@@ -306,7 +306,10 @@ Clock trees and scan
 The top builds the ``core_clk`` tree from its south pin to its own registers, its banks and the four
 partition clock pins, balanced against the insertion delay in the partition's timing view. The banks
 hang on the register tree at the latency of their own registers, not on an early macro tree, because
-their 50 ps hold at every input would otherwise cost thousands of hold buffers. Each lane clock runs
+their 50 ps hold at every input would otherwise cost thousands of hold buffers. Each bank is driven
+by a clock buffer of its own, placed at its clock pin and fed from the same net as the leaf buffer of
+the register that drives its address, because a bank hung on that leaf slowed the clock edges of
+the leaf's registers past the 60 ps limit at TT. Each lane clock runs
 from its north pin straight into its partition. The ``axil_clk`` tree is balanced against ``core_clk``,
 because paths between them are timed synchronously.
 

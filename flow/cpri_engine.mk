@@ -87,6 +87,7 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 14
 export CTS_CLUSTER_DIAMETER = 35
 export SRAM_CLOCK_PIN = clk
+export SRAM_CLOCK_BUFFER = 1
 export SRAM_ADDRESS_PINS = addr_in*
 
 # timing repair after the tree

@@ -71,7 +71,9 @@ clock_tree_synthesis -clk_nets $clock_nets -root_buf $::env(CTS_ROOT_BUFFER) -bu
 
 # Hang each SRAM on the leaf net of the register that drives its address, so that it is clocked at
 # that register's latency, or else on the leaf net of the register nearest to its clock pin. A leaf
-# takes one SRAM at most: two receive alignment macros on one leaf took its slew to 74 ps at TT.
+# takes one SRAM at most: two receive alignment macros on one leaf took its slew to 74 ps at TT. At
+# the top a bank on a full leaf took that leaf's registers to 130 ps, so there each SRAM gets a
+# buffer of its own beside the leaf's (SRAM_CLOCK_BUFFER).
 set sram_leaves {}
 foreach {inst net} $sram_clocks {
   set register ""
@@ -86,8 +88,38 @@ foreach {inst net} $sram_clocks {
   }
   set leaf [[$register findITerm CLK] getNet]
   lappend sram_leaves $leaf
-  $pin connect $leaf
-  puts "sram [$inst getName]: clocked from [$leaf getName] with [$register getName]"
+  if {[setting SRAM_CLOCK_BUFFER 0]} {
+    # Drive the SRAM from a buffer of its own beside the leaf's buffer, fed from the same net, so
+    # that it keeps the leaf's latency while the leaf's registers keep their slew.
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set master [$leaf_buffer getMaster]
+    set input ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    set name [string map {. _ \\ "" [ _ ] _} [$inst getName]]
+    set buffer [odb::dbInst_create [block] $master ${name}_clock_buffer]
+    set net [odb::dbNet_create [block] ${name}_clock]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER { $iterm connect [[block] findNet VDD] }
+        GROUND { $iterm connect [[block] findNet VSS] }
+        default {
+          if {[$iterm isInputSignal]} { $iterm connect $input }
+          if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+      }
+    }
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $pin connect $net
+    puts "sram [$inst getName]: clocked by [$buffer getName] ([$master getName]) beside [$leaf_buffer getName] of [$leaf getName] with [$register getName]"
+  } else {
+    $pin connect $leaf
+    puts "sram [$inst getName]: clocked from [$leaf getName] with [$register getName]"
+  }
 }
 
 # Constrain ports against the tree, then time the built clocks.

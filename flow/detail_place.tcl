@@ -12,7 +12,8 @@ proc keep_port_buffer {inst} {
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]]} { $net setDoNotTouch 1 }
   }
 }
 
