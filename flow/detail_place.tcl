@@ -32,6 +32,40 @@ if {$port_buffer ne ""} {
   puts "$kept port buffers and their port nets kept dont_touch"
 }
 
+# buffer_ports leaves out a port whose net global placement's repair already gave a buffer of its
+# own, sized to its loads. Each such port gets its port buffer in front of that one.
+proc port_buffered {bterm buffer_master} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return [expr {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq $buffer_master}]
+    }
+  }
+  return 1
+}
+
+if {$port_buffer ne ""} {
+  set skipped [setting CASE_PORTS ""]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skipped [get_full_name $source] }
+  }
+  set added 0
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $skipped || [$bterm getNet] eq "NULL"} continue
+    if {[port_buffered $bterm $port_buffer]} continue
+    set label [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name ${label}_port_buffer -net_name ${label}_port_net
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} { keep_port_buffer [$iterm getInst] }
+    }
+    incr added
+  }
+  puts "$added port buffers added where buffer_ports left a port out"
+}
+
 # buffer long and heavy nets, the scan enable among them
 estimate_parasitics -placement
 repair_design -case_ports
