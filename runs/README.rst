@@ -153,3 +153,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - none
      - 119,377 cells at NUM_AXC 24, 161,889 at 48
+   * - 14
+     - 45fc612
+     - cpri_port
+     - full sign-off, OPEN (mutants)
+     - +202.5 / 0
+     - +15.0
+     - 0
+     - 0 (36 windows; whole die M4 and BEOL rules clean)
+     - 6,075 um2, die 105.8 x 147.2 um, 56.0%
