@@ -57,7 +57,7 @@ Figures
      - 37,285, 6,081 um2
      - 37,305, 6,075 um2
    * - M4.S.2 markers over the whole partition
-     - 18 (of these, 8 seen at the top in run 09)
+     - 18
      - 0
 
 Verdict: SIGNOFF OPEN, 27 checks passed, open on mutants alone (24 of 30, 80%, at least 85; control
