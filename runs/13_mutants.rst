@@ -1,7 +1,7 @@
 Run 13: tests for the surviving mutants
 =======================================
 
-Commits 9bf45c9 to 4857221, ``signoff run signoff/cpri_port.toml --only lock,design,bench,mutants -j 4``
+Commits 9bf45c9 to b67b9e3, ``signoff run signoff/cpri_port.toml --only lock,design,bench,mutants -j 4``
 and the same for ``signoff/cpri_engine.toml``, first on 62f63f9 and then on 620f989.
 
 Every mutant of the partition's draw is put into all four ports at once, because the draw replaces
@@ -46,7 +46,8 @@ its first frame X = 247, and the mutant sends X = 246 eight blocks late::
      - 24.6 s
 
 The partition's draw on 620f989 stopped only on its pending row (``nothing fails under the pending
-row cpri_port:mutants: remove the row``), which 4857221 removes.
+row cpri_port:mutants: remove the row``), which 4857221 removes. Run again on b67b9e3, it reads
+``PASS  mutants      2 of 2 items passed, 433 s``, with bench 16 of 16.
 
 Survivors
 ---------
