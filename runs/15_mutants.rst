@@ -1,4 +1,4 @@
-Run 13: tests for the surviving mutants
+Run 15: tests for the surviving mutants
 =======================================
 
 Commits 9bf45c9 to b67b9e3, ``signoff run signoff/cpri_port.toml --only lock,design,bench,mutants -j 4``
