@@ -264,3 +264,4 @@ endif
 
 # own checks of the targets that sign-off does not measure
 include flow/checks.mk
+include flow/handoff.mk
