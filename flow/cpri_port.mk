@@ -14,6 +14,9 @@ export SYNTH_BLACKBOXES =
 export CORE_UTILIZATION = 56
 export SCAN_GROWTH = 0.12
 export REPAIR_GROWTH = 0.16
+# From detailed placement to the routed design the cells grew by 3.5% in run 14 (5,922 to 6,132 um2
+# with taps), which the floorplan check's estimate of the routed utilization takes.
+export PLACED_GROWTH = 0.04
 export TAP_SHARE = 0.02
 export CORE_ASPECT = 1.4
 # Outline fixed at RTL freeze from the routed areas of run 11 (cells with taps, and macros): a core of

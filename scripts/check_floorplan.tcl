@@ -81,7 +81,8 @@ foreach net [[block] getNets] {
 }
 pass "supply pins on $top_supply_layer"
 
-# utilization of the routed design: the placed cells grow by what repair and the clock tree still add
+# Utilization of the routed design: the placed cells grow by what repair and the clock tree still
+# add, as measured from placement to routing where the level gives it, else as planned.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -95,7 +96,9 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set placed [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set routed [expr {100 * ($cell_area * (1 + $::env(REPAIR_GROWTH)) + $macro_area) / $core_area}]
+set growth $::env(REPAIR_GROWTH)
+if {[info exists ::env(PLACED_GROWTH)] && $::env(PLACED_GROWTH) ne ""} { set growth $::env(PLACED_GROWTH) }
+set routed [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / $core_area}]
 puts [format "     placed utilization %.1f%%, routed estimate %.1f%%" $placed $routed]
 if {[info exists ::env(CORE_UTILIZATION)] && $::env(CORE_UTILIZATION) ne ""} {
   set target $::env(CORE_UTILIZATION)
