@@ -38,7 +38,7 @@ export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 STAGES := synth floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
 
-.PHONY: all ci signoff $(STAGES) gds image views equivalence early check check-faults FORCE
+.PHONY: all ci signoff $(STAGES) gds image views early-views equivalence early check check-faults FORCE
 FORCE:
 
 # Build every level, partition first. One level goes up to a stage with, for example,
@@ -209,18 +209,36 @@ $(B)/$(LEVEL).png: $(B)/finish.def flow/image.tcl
 # SDC leaves out the port drivers, which would count into every arc, and the derates, which the level
 # above applies.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
-VIEWS := $(B)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib)
+view_files = $(1)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib)
+
+# write_views DIR DATABASE SPEF: the LEF and each corner's view into DIR, without parasitics where SPEF
+# is empty
+define write_views
+@mkdir -p $(1)
+@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(SDC_FILE) > $(1)/$(LEVEL).sdc
+@$(foreach corner,$(VIEW_CORNERS),export SDC_FILE=$(1)/$(LEVEL).sdc VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) \
+  LIB_FILES="$(call corner_libs,$(word 2,$(subst :, ,$(corner))))" VIEW_LEF=$(1)/$(LEVEL).lef \
+  VIEW_LIB=$(1)/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib VIEW_SPEF=$(3) \
+  $(call layout_env,$(notdir $(1)),$(2)); \
+  $(call run_layout,flow/views.tcl,$(LOGS)/$(notdir $(1))_$(word 1,$(subst :, ,$(corner))).log);)
+endef
+
+VIEWS := $(call view_files,$(B)/views)
 views: $(VIEWS)
 $(B)/views.stamp: $(B)/finish.odb $(B)/finish.spef flow/views.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS) VIEW_CORNERS)
 $(VIEWS) &: $(B)/views.stamp
-	@mkdir -p $(B)/views
-	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(SDC_FILE) > $(B)/views/$(LEVEL).sdc
-	@$(foreach corner,$(VIEW_CORNERS),export SDC_FILE=$(B)/views/$(LEVEL).sdc VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) \
-	  LIB_FILES="$(call corner_libs,$(word 2,$(subst :, ,$(corner))))" VIEW_LEF=$(B)/views/$(LEVEL).lef \
-	  VIEW_LIB=$(B)/views/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib VIEW_SPEF=$(B)/finish.spef \
-	  $(call layout_env,views,$(B)/finish.odb); \
-	  $(call run_layout,flow/views.tcl,$(LOGS)/views_$(word 1,$(subst :, ,$(corner))).log);)
+	$(call write_views,$(B)/views,$(B)/finish.odb,$(B)/finish.spef)
+
+# Views of the placed partition, for the top's early check in CI, which then needs no routing. Their
+# clocks are ideal and their wires estimated, so they serve the constraint checks and never timing.
+EARLY_VIEW_STAGE := detail_place
+EARLY_VIEWS := $(call view_files,$(B)/early_views)
+early-views: $(EARLY_VIEWS)
+$(B)/early_views.stamp: $(B)/$(EARLY_VIEW_STAGE).odb flow/views.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS) VIEW_CORNERS EARLY_VIEW_STAGE)
+$(EARLY_VIEWS) &: $(B)/early_views.stamp
+	$(call write_views,$(B)/early_views,$(B)/$(EARLY_VIEW_STAGE).odb,)
 
 build/cpri_port/views/%:
 	$(MAKE) LEVEL=cpri_port views
@@ -244,7 +262,7 @@ $(B)/equivalence/passed: $(B)/equivalence.stamp
 # in CI, else on its netlist
 EARLY_INPUT = $(if $(filter cpri_port,$(LEVEL)),$(B)/detail_place.def,$(B)/1_synth.v)
 early: $(EARLY_INPUT)
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --early $(EARLY_INPUT)
 
 # floorplan and scan check of the placed design, and of a damaged copy that must fail
 check_env = DESIGN_NAME=$(LEVEL) CHECK_DEF=$(B)/detail_place.def LIMITS_FILE=signoff/$(LEVEL).limits.toml \

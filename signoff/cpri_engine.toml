@@ -3,6 +3,11 @@ design = "designs/cpri_engine.json"
 # The top holds about 150,000 placed cells, so every tool gets three times its usual time.
 patience = 3
 
+# The partition's views. CI's early check takes those of the placed partition with
+# -D port_views=build/cpri_port/early_views.
+[vars]
+port_views = "build/cpri_port/views"
+
 [files]
 synth = "build/cpri_engine/1_synth.v"
 def = "build/cpri_engine/finish.def"
@@ -26,9 +31,9 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "cpri_port"
-lef = "build/cpri_port/views/cpri_port.lef"
+lef = "$port_views/cpri_port.lef"
 gds = "build/cpri_port/finish.gds"
-lib = { slow = "build/cpri_port/views/cpri_port_slow.lib", fast = "build/cpri_port/views/cpri_port_fast.lib", typical = "build/cpri_port/views/cpri_port_typical.lib" }
+lib = { slow = "$port_views/cpri_port_slow.lib", fast = "$port_views/cpri_port_fast.lib", typical = "$port_views/cpri_port_typical.lib" }
 
 [[allow]]
 what = "unread_input"
