@@ -63,7 +63,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every level signed off and checked"
 
 # The landing checks: bench and mutants, the partition placed and proved against the RTL, both
-# levels' constraints held to the limits, and the floorplan and own checks on their damaged cases.
+# levels' constraints held to the limits, and the floorplan and own checks on their damaged cases. The
+# mutants run beside the rest, and the partition is not routed.
 ci:
 	bash scripts/ci.sh
 

@@ -1,48 +1,69 @@
 #!/usr/bin/env bash
 # Landing checks, one line each, with a closing count
 
-passed=0
-failed=0
-failures=()
+out=build/ci
+jobs=4
+steps=10
+mkdir -p "$out"
+rm -f "$out/results"
+touch "$out/results"
 
-# run_step NAME COMMAND...: run one check, log it, count it
+# say COMMAND...: print under a lock, so that a failure's log tail is not split by the other stream
+say() { flock "$out/results" "$@"; }
+
+# run_step NAME COMMAND...: run one check, log it, time it, count it
 run_step() {
   local name=$1
   shift
-  local log="build/ci/$name.log"
-  echo "ci: $name"
+  local log="$out/$name.log"
+  local start=$SECONDS
+  say echo "ci: $name"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed"
+    say bash -c 'echo "passed $1" >> "$2"; echo "ci: $1 passed in $3 s"' - "$name" "$out/results" "$((SECONDS - start))"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED, last lines of $log:"
-    tail -25 "$log"
+    say bash -c 'echo "failed $1" >> "$2"; echo "ci: $1 FAILED in $3 s, last lines of $4:"; tail -25 "$4"' \
+      - "$name" "$out/results" "$((SECONDS - start))" "$log"
   fi
 }
 
-mkdir -p build/ci
+signoff_flags() { echo "-j $jobs --out $out/signoff/$1"; }
 
-# Bench, coverage, mutants and the locked limits on the sources
-run_step bench signoff run signoff/cpri_engine.toml --only lock,design,bench,coverage,mutants
-run_step partition-lock signoff run signoff/cpri_port.toml --only lock,design
+# Mutants of the RTL under the bench, the longest step by far
+function_checks() {
+  run_step mutants signoff run signoff/cpri_engine.toml $(signoff_flags mutants) --only mutants
+}
 
-# Partition flow through placement, its checks and the proof against the RTL
-run_step partition-flow make LEVEL=cpri_port detail_place
-run_step partition-equivalence make LEVEL=cpri_port equivalence
-run_step partition-floorplan make LEVEL=cpri_port check check-faults
-run_step partition-views make LEVEL=cpri_port views
-run_step partition-early make LEVEL=cpri_port early
+# Bench and coverage with the locked limits on the sources, the partition placed and proved against the
+# RTL, its floorplan checked, and both levels' constraints held to the limits, the top's on the placed
+# partition's views. The own checks follow on their damaged cases.
+layout_checks() {
+  run_step bench signoff run signoff/cpri_engine.toml $(signoff_flags bench) --only lock,design,bench,coverage
+  run_step partition-lock signoff run signoff/cpri_port.toml $(signoff_flags partition-lock) --only lock,design
+  run_step partition-flow make LEVEL=cpri_port detail_place
+  run_step partition-equivalence make LEVEL=cpri_port equivalence
+  run_step partition-floorplan make -k LEVEL=cpri_port check check-faults
+  run_step partition-views make LEVEL=cpri_port early-views
+  run_step partition-early make LEVEL=cpri_port early SIGNOFF_FLAGS="$(signoff_flags partition-early)"
+  run_step top-early make LEVEL=cpri_engine synth early \
+    SIGNOFF_FLAGS="$(signoff_flags top-early) -D port_views=build/cpri_port/early_views"
+  run_step own-check-faults make checks-faults
+}
 
-# Top constraints on its synthesized netlist
-run_step top-early make LEVEL=cpri_engine synth early
+# The mutants need nothing that the other steps build, so the two streams run side by side, each on
+# its own four threads.
+start=$SECONDS
+function_checks &
+layout_checks &
+wait
 
-# Own checks fail on their damaged cases
-run_step own-check-faults make checks-faults
-
-echo "ci: $passed passed, $failed failed"
+passed=$(grep -c '^passed ' "$out/results")
+failed=$(grep -c '^failed ' "$out/results")
+echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s"
+if ((passed + failed != steps)); then
+  echo "ci: $((steps - passed - failed)) of $steps steps gave no verdict"
+  exit 1
+fi
 if ((failed)); then
-  echo "ci: failed: ${failures[*]}"
+  echo "ci: failed: $(sed -n 's/^failed //p' "$out/results" | tr '\n' ' ')"
   exit 1
 fi
