@@ -3,6 +3,9 @@
 
 out=build/ci
 jobs=4
+# The mutants set the wall time. Where CI has a machine of its own, CI_MUTANT_JOBS can give them the
+# cores that the other stream leaves.
+mutant_jobs=${CI_MUTANT_JOBS:-$jobs}
 steps=10
 mkdir -p "$out"
 rm -f "$out/results"
@@ -26,11 +29,11 @@ run_step() {
   fi
 }
 
-signoff_flags() { echo "-j $jobs --out $out/signoff/$1"; }
+signoff_flags() { echo "-j ${2:-$jobs} --out $out/signoff/$1"; }
 
 # Mutants of the RTL under the bench, the longest step by far
 function_checks() {
-  run_step mutants signoff run signoff/cpri_engine.toml $(signoff_flags mutants) --only mutants
+  run_step mutants signoff run signoff/cpri_engine.toml $(signoff_flags mutants "$mutant_jobs") --only mutants
 }
 
 # Bench and coverage with the locked limits on the sources, the partition placed and proved against the
