@@ -144,3 +144,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - not run
      - 180,555 cells, 22,458 um2, die 474.2 x 299.2 um
+   * - 16
+     - f6c121c
+     - both
+     - CI, 1,939 s
+     - none
+     - none
+     - none
+     - none
+     - none
