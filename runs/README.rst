@@ -162,3 +162,21 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (36 windows; whole die M4 and BEOL rules clean)
      - 6,075 um2, die 105.8 x 147.2 um, 56.0%
+   * - 15
+     - b67b9e3
+     - both
+     - mutation draws
+     - none
+     - none
+     - none
+     - none
+     - partition 26 of 30, top 25 of 30
+   * - 16
+     - f6c121c
+     - both
+     - CI, 1,939 s
+     - none
+     - none
+     - none
+     - none
+     - none
