@@ -262,5 +262,8 @@ check-faults: $(B)/detail_place.def
 
 endif
 
+# kit-update ECO
+include flow/eco.mk
+
 # own checks of the targets that sign-off does not measure
 include flow/checks.mk
