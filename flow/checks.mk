@@ -1,13 +1,14 @@
 # Project checks beside the sign-off
 #
 # make checks runs the checks that the placed design allows, make checks-final those that need the
-# routed layout and the sign-off reports, and make checks-faults each check on its failing case.
+# routed layout and the sign-off reports, make check-eco those of the kit-update ECO, and make
+# checks-faults each check on its failing case.
 
 include tools/checks.mk
 
 .PHONY: checks checks-final checks-faults check-layout check-utilization check-scan-shift check-control-x \
   check-ir-split check-flat-timing check-layout-faults check-scan-faults check-control-x-faults check-ir-faults \
-  check-flat-faults
+  check-flat-faults check-eco check-eco-faults
 
 CHECK_LEVELS := cpri_port cpri_engine
 CHECK_DIR := build/checks
@@ -37,7 +38,8 @@ checks: check-layout check-scan-shift check-control-x
 
 checks-final: check-utilization check-ir-split check-flat-timing
 
-checks-faults: check-layout-faults check-scan-faults check-control-x-faults check-ir-faults check-flat-faults
+checks-faults: check-layout-faults check-scan-faults check-control-x-faults check-ir-faults check-flat-faults \
+  check-eco-faults
 
 # show a check's progress and pass only on exit status 0 with its passing line
 define show_verdict
@@ -192,3 +194,26 @@ check-flat-faults:
 	  FLAT_PARTITION_SPEF=tests/cases/flat_timing_unannotated.spef; \
 	  $(call run_timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_faults.log); status=$$?; \
 	  $(call expect_failure,$$status,$(CHECK_DIR)/flat_faults.log,"drivers have no parasitics")
+
+# ECO against the frozen layout: no banned cell, at most ECO_CHANGE_LIMIT percent of the cells
+# changed, and macros and clock roots where they were
+eco_check = python3 scripts/check_eco.py --start $(1) --final $(2) --design designs/$(3).json \
+  --banned $(KIT_UPDATE)/banned_cells.txt --limit $(ECO_CHANGE_LIMIT) --lef $(TECH_LEF) $(SC_LEFS) \
+  $(if $(filter cpri_engine,$(3)),build/cpri_port/views/cpri_port.lef)
+
+check-eco: $(foreach level,$(CHECK_LEVELS),check-eco-$(level))
+check-eco-%: $(KIT_UPDATE_FILES)
+	@mkdir -p $(CHECK_DIR)
+	@echo "[$*] ECO against the frozen layout"
+	@$(call eco_check,build/$*/finish.def,build/$*/eco.def,$*) > $(CHECK_DIR)/eco_$*.log 2>&1; status=$$?; \
+	  $(call show_verdict,$$status,$(CHECK_DIR)/eco_$*.log)
+
+# The placed partition with a banned flip-flop and inverter, a tenth of its cells moved, a macro
+# moved and a pin taken off its clock root must fail.
+check-eco-faults: $(KIT_UPDATE_FILES)
+	@mkdir -p $(CHECK_DIR)
+	@echo "[cpri_port] ECO check of a damaged copy"
+	@python3 tests/cases/eco_faults.py build/cpri_port/detail_place.def $(CHECK_DIR)/eco_faults.def core_clk
+	@$(call eco_check,build/cpri_port/detail_place.def,$(CHECK_DIR)/eco_faults.def,cpri_port) \
+	  > $(CHECK_DIR)/eco_faults.log 2>&1; status=$$?; $(call expect_failure,$$status,$(CHECK_DIR)/eco_faults.log,\
+	  "FAIL banned SLVT flip-flop" "FAIL banned xp33" "FAIL changes" "FAIL macro" "FAIL clock root core_clk: pins changed")

@@ -6,6 +6,9 @@
 
 .PHONY: kit_update eco eco-views
 
+# share of a level's cells, fill and taps aside, that the ECO may add, remove, resize or move
+ECO_CHANGE_LIMIT := 8
+
 # updated kit
 KIT_UPDATE := build/kit_update
 KIT_UPDATE_FILES := $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns.rules
@@ -22,7 +25,6 @@ ifneq ($(LEVEL),)
 # from the flow's extraction to sign-off's in run 11.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 15
-export ECO_CHANGE_LIMIT = 8
 export ECO_BANNED_CELLS = $(KIT_UPDATE)/banned_cells.txt
 export ECO_LAYER_RC = $(KIT_UPDATE)/layer_rc.tcl
 export ECO_RULES = $(KIT_UPDATE)/rcx_patterns.rules
