@@ -107,6 +107,23 @@ proc twin_of {master} {
   return ""
 }
 
+# outline and pin shapes of two masters alike
+proc same_shapes {name other} {
+  set shapes {}
+  foreach master [list [[ord::get_db] findMaster $name] [[ord::get_db] findMaster $other]] {
+    set boxes [list [$master getWidth] [$master getHeight]]
+    foreach term [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+      foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend boxes [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    lappend shapes $boxes
+  }
+  expr {[lindex $shapes 0] eq [lindex $shapes 1]}
+}
+
 proc banned_instances {} {
   set found {}
   foreach inst [[block] getInsts] {
@@ -122,14 +139,16 @@ remove_fillers
 global_route -start_incremental
 
 set found [banned_instances]
-puts "eco: [llength $found] banned instances in the frozen design"
+puts "eco: [llength $found] banned instances before the swap"
+set swaps {}
 foreach inst $found {
   set master [$inst getMaster]
   set twin [twin_of $master]
   if {$twin eq ""} { error "no allowed twin for [$inst getName] ([$master getName])" }
   $inst swapMaster $twin
-  puts "eco: [$inst getName] [$master getName] to [$twin getName]"
+  dict incr swaps "[$master getName] to [$twin getName]"
 }
+dict for {swap count} $swaps { puts "eco: $count $swap" }
 set left [llength [banned_instances]]
 puts "eco: $left banned instances after the swap"
 if {$left} { error "$left banned instances are left" }
@@ -172,29 +191,33 @@ set added 0
 set resized 0
 set moved 0
 set touched {}
+set rewired {}
 dict for {name place} $now {
   if {![dict exists $frozen $name]} {
     incr added
     dict set touched $name 1
+    dict set rewired $name 1
     continue
   }
   lassign [dict get $frozen $name] master location orientation
   if {$master ne [lindex $place 0]} {
     incr resized
-    dict set touched $name 1
+    if {![same_shapes $master [lindex $place 0]]} { dict set rewired $name 1 }
   }
   if {$location ne [lindex $place 1] || $orientation ne [lindex $place 2]} {
     incr moved
-    dict set touched $name 1
+    dict set rewired $name 1
   }
+  if {$master ne [lindex $place 0] || [dict exists $rewired $name]} { dict set touched $name 1 }
 }
 set removed [llength [lmap name [dict keys $frozen] { if {[dict exists $now $name]} continue; set name }]]
 set total [dict size $frozen]
 puts [format "eco: %d added, %d removed, %d resized, %d moved of %d cells, %d changed (%.2f%%)" $added $removed \
   $resized $moved $total [expr {[dict size $touched] + $removed}] [expr {100.0 * ([dict size $touched] + $removed) / $total}]]
 
-# Take the wires off each net whose connections changed or whose cells moved or changed, and route
-# them anew on the incremental global route. Repair has already taken them off the nets it changed.
+# Take the wires off each net whose connections changed, or whose cells moved or changed their pin
+# shapes, and route them anew on the incremental global route. A twin of another threshold voltage
+# has the same shapes and keeps its wires. Repair has already taken them off the nets it changed.
 set changed_nets 0
 set destroyed 0
 set nets [connections]
@@ -202,7 +225,7 @@ dict for {name pins} $nets {
   set fresh [expr {![dict exists $frozen_nets $name] || [dict get $frozen_nets $name] ne $pins}]
   if {!$fresh} {
     foreach pin $pins {
-      if {[dict exists $touched [lindex [split $pin /] 0]]} {
+      if {[dict exists $rewired [lindex [split $pin /] 0]]} {
         set fresh 1
         break
       }
