@@ -2,9 +2,10 @@
 #
 # make kit_update derives the updated kit into build/kit_update. make LEVEL=cpri_port eco takes the
 # frozen routed database of a level to eco.odb, eco.def, eco.v, eco.spef and eco.gds beside it, and
-# make LEVEL=cpri_port eco-views writes the partition's views from them for the top's ECO.
+# make LEVEL=cpri_port eco-views writes the partition's views from them for the top's ECO. make
+# LEVEL=cpri_port eco-seeded runs the stage on a copy with banned cells seeded in.
 
-.PHONY: kit_update eco eco-views
+.PHONY: kit_update eco eco-views eco-seeded
 
 # share of a level's cells, fill and taps aside, that the ECO may add, remove, resize or move
 ECO_CHANGE_LIMIT := 8
@@ -71,6 +72,21 @@ $(ECO_VIEWS) &: $(B)/eco.odb $(B)/eco.spef flow/views.tcl
 	  VIEW_LIB=$(B)/views_eco/$(LEVEL)_$(word 1,$(subst :, ,$(corner))).lib VIEW_SPEF=$(B)/eco.spef \
 	  $(call layout_env,views,$(B)/eco.odb); \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/eco_views_$(word 1,$(subst :, ,$(corner))).log);)
+
+# The ECO stage on a copy of the frozen database with banned cells seeded in must leave none of them,
+# within the change limit.
+ECO_SEEDED := $(B)/eco_seeded
+eco-seeded: $(B)/finish.odb $(B)/finish.def $(KIT_UPDATE_FILES)
+	@mkdir -p $(ECO_SEEDED)/reports
+	@export $(call layout_env,eco_seed,$(B)/finish.odb) OUTPUT_DB=$(ECO_SEEDED)/seeded.odb; \
+	  $(call run_layout,tests/cases/eco_seed.tcl,$(LOGS)/eco_seed.log); grep -h "^eco seed:" $(LOGS)/eco_seed.log
+	@export $(call layout_env,eco,$(ECO_SEEDED)/seeded.odb) OUTPUT_DB=$(ECO_SEEDED)/eco.odb OUTPUT_DEF=$(ECO_SEEDED)/eco.def \
+	  OUTPUT_NETLIST=$(ECO_SEEDED)/eco.v OUTPUT_SPEF=$(ECO_SEEDED)/eco.spef REPORTS_DIR=$(ECO_SEEDED)/reports \
+	  LIB_FILES="$(ECO_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)" ADDITIONAL_LEFS="$(or $(ECO_BLOCK_LEFS),$(ADDITIONAL_LEFS))"; \
+	  $(call run_layout,flow/eco.tcl,$(LOGS)/eco_seeded.log); grep -h -e "^eco: " -e "^drc: " $(LOGS)/eco_seeded.log
+	@echo "[$(LEVEL)] seeded ECO against the frozen layout"
+	@$(call eco_check,$(B)/finish.def,$(ECO_SEEDED)/eco.def,$(LEVEL)) > $(ECO_SEEDED)/check.log 2>&1; status=$$?; \
+	  $(call show_verdict,$$status,$(ECO_SEEDED)/check.log)
 
 ifneq ($(PARTITION),)
 $(ECO_BLOCK_VIEWS)/% $(ECO_BLOCK_GDS):
