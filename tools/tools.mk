@@ -7,6 +7,7 @@ LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 
 export FLOW_HOOKS := tools/hooks
+export ECO_HOOK := tools/eco.tcl
 
 # Results carry no version line, so that equal inputs give equal files and the stamps hold.
 export EDA_NO_STAMP := 1
