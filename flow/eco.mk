@@ -46,8 +46,8 @@ ECO_FAST_LIBS = $(call corner_libs,FF) $(ECO_BLOCK_FAST_LIBS)
 # ECO stage on the frozen finish.odb, which it leaves as it is
 ECO_OUTPUTS := $(B)/eco.odb $(B)/eco.def $(B)/eco.v $(B)/eco.spef
 eco: $(ECO_OUTPUTS) $(B)/eco.gds
-$(B)/eco.stamp: $(B)/finish.odb flow/eco.tcl $(KIT_UPDATE_FILES) $(LAYOUT_INPUTS) $(ECO_BLOCK_LEFS) $(ECO_BLOCK_LIBS) \
-  $(ECO_BLOCK_FAST_LIBS) FORCE
+$(B)/eco.stamp: $(B)/finish.odb flow/eco.tcl $(ECO_HOOK) $(KIT_UPDATE_FILES) $(LAYOUT_INPUTS) $(ECO_BLOCK_LEFS) \
+  $(ECO_BLOCK_LIBS) $(ECO_BLOCK_FAST_LIBS) FORCE
 	$(call stamp,$(eco_SETTINGS) $(LAYOUT_SETTINGS) ECO_LIBS ECO_FAST_LIBS)
 $(ECO_OUTPUTS) &: $(B)/eco.stamp
 	@export $(call layout_env,eco,$(B)/finish.odb) OUTPUT_DEF=$(B)/eco.def OUTPUT_NETLIST=$(B)/eco.v \
@@ -56,7 +56,9 @@ $(ECO_OUTPUTS) &: $(B)/eco.stamp
 	@grep -h -e "^eco: " -e "^drc: " $(LOGS)/eco.log
 
 ECO_GDS_FILES = $(filter-out $(BLOCK_GDS),$(GDS_FILES)) $(ECO_BLOCK_GDS)
-$(B)/eco.gds: $(B)/eco.def flow/merge_gds.py $(ECO_BLOCK_GDS)
+$(B)/eco_gds.stamp: $(B)/eco.def flow/merge_gds.py $(ECO_BLOCK_GDS) FORCE
+	$(call stamp,ECO_GDS_FILES GDS_ALLOW_EMPTY TECH_LEF SC_LEFS ECO_BLOCK_LEFS ADDITIONAL_LEFS)
+$(B)/eco.gds: $(B)/eco_gds.stamp
 	@echo "[$(LEVEL)] eco gds"; export DEF_FILE=$(B)/eco.def OUTPUT_GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  GDS_FILES="$(ECO_GDS_FILES)" LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(or $(ECO_BLOCK_LEFS),$(ADDITIONAL_LEFS))" \
 	  GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)"; $(call run_gds_merge,flow/merge_gds.py,$(LOGS)/eco_gds.log)

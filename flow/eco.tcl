@@ -5,6 +5,13 @@ source [file join [file dirname [info script]] common.tcl]
 load_clocked_design
 source $::env(ECO_LAYER_RC)
 flow_hook eco
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} { source $::env(ECO_HOOK) }
+
+# repair options that the layout tool's ECO hook adds
+proc hook_options {name} {
+  if {[info exists ::$name]} { return [set ::$name] }
+  return {}
+}
 
 # setup and hold at every corner on the parasitics last read, under a label
 proc report_eco_slack {label} {
@@ -155,7 +162,8 @@ if {$left} { error "$left banned instances are left" }
 
 # Repair setup by sizing alone, then slew and load, then setup with buffers where sizing was not
 # enough, and hold last. Clock cells stay as they are.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size swap} -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp {*}[hook_options eco_setup_options]
 repair_design -slew_margin [setting SLEW_MARGIN 0]
 set case_ports [setting CASE_PORTS ""]
 if {[llength $case_ports]} {
@@ -165,11 +173,10 @@ if {[llength $case_ports]} {
   source $::env(ECO_LAYER_RC)
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
-  -skip_cell_moves
+  {*}[hook_options eco_setup_options]
 set before [cell_names]
-# Pad only the ends that miss the margin. Padding the ends that meet it narrowly as well added
-# 510 buffers for 2 ps in a first run.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  {*}[hook_options eco_hold_options]
 report_hold_cells eco $before
 
 # Legalize the new and resized cells alone: every other cell is locked for the placer.
