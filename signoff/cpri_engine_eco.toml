@@ -22,6 +22,8 @@ rcx = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx = "build/kit_update/rcx_patterns.rules"
 
+# A register swapped for its twin keeps its clock driver, so the clock tree needs no except while the
+# ECO leaves the tree's own cells alone.
 [frozen]
 start = "build/cpri_engine/finish.def"
 keep = ["outline", "pins", "pin_order", "clock_tree"]
