@@ -1,4 +1,4 @@
-Run 14: kit-update ECO
+Run 17: kit-update ECO
 ======================
 
 Commits a928334 to 9f9c11d, on the partition's frozen layout of commit 62f63f9
