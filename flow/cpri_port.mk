@@ -1,6 +1,12 @@
 # cpri_port layout settings
 
 export DESIGN_NAME = cpri_port
+# The top's make calls this level's for the ECO with its own settings in the environment, so every
+# setting that only the top gives is cleared here.
+export PARTITION =
+export CTS_CLUSTER_SIZE =
+export CTS_CLUSTER_DIAMETER =
+export SRAM_CLOCK_BUFFER =
 export GDS_ALLOW_EMPTY = fakeram_256x64 fakeram7_64x28
 export SDC_FILE = constraints/cpri_port.func.sdc
 
