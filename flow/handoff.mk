@@ -30,5 +30,5 @@ handoff-frozen:
 
 handoff-eco:
 	@$(MAKE) LEVEL=cpri_port eco eco-views
-	@$(MAKE) LEVEL=cpri_engine PARTITION=cpri_port eco eco-views
+	@$(MAKE) LEVEL=cpri_engine eco eco-views
 	@$(foreach level,$(HANDOFF_LEVELS),$(call copy_views,eco,$(level),eco,views_eco) &&) true
