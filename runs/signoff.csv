@@ -1,6 +1,6 @@
 name,figure,value
 cpri_port,bench_axis_busy_pct,69.12
-cpri_port,bench_cycles,78183
+cpri_port,bench_cycles,78727
 cpri_port,cell_area_um2,6074.96
 cpri_port,core_area_um2,15024.7
 cpri_port,die_area_um2,15566.4
@@ -9,7 +9,7 @@ cpri_port,exceptions,16
 cpri_port,hold_slack_ns,0.015015
 cpri_port,max_delays_ns,11.85
 cpri_port,period_ns,1
-cpri_port,power_mw,42.0981
+cpri_port,power_mw,42.0791
 cpri_port,setup_slack_ns,0.202522
 cpri_port,synth_cells,32393
 cpri_port,timed_endpoints,42022
