@@ -180,3 +180,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - none
      - none
+   * - 18
+     - f02cc32
+     - cpri_port
+     - full sign-off, PASS
+     - +202.5 / 0
+     - +15.0
+     - 0
+     - 0 (36 windows)
+     - 6,075 um2, die 105.8 x 147.2 um, 56.0%
