@@ -1,8 +1,9 @@
 Run 15: tests for the surviving mutants
 =======================================
 
-Commits 9bf45c9 to b67b9e3, ``signoff run signoff/cpri_port.toml --only lock,design,bench,mutants -j 4``
-and the same for ``signoff/cpri_engine.toml``, first on 62f63f9 and then on 620f989.
+Commits 9bf45c9 to b67b9e3 and c27975e to 3f115c5, ``signoff run signoff/cpri_port.toml --only
+lock,design,bench,mutants -j 4`` and the same for ``signoff/cpri_engine.toml``, first on 62f63f9, then
+on 620f989 and last on 3f115c5.
 
 Every mutant of the partition's draw is put into all four ports at once, because the draw replaces
 the module ``cpri_port``. A check that compares one port with another therefore cannot see it. That
@@ -23,31 +24,68 @@ its first frame X = 247, and the mutant sends X = 246 eight blocks late::
 
     ERROR port 0 sends frame X 246 first, expected X 247, the next basic frame after tx_frame was set
 
+Two more checks answer the top's survivors in the AxC datapath. Survivor 13 clears bit 4 of the sum
+of bank 0's receive write count and the words inserted in a cycle, so the count wraps to the bottom
+once the queue would hold 16 words, and the queued words are never written. No run filled the queue
+past 8. Case 3 of the streams run maps five carriers on each port with two rounds of one-sample 8-bit
+containers at the start of the payload and six samples each further on. Word 0 of every ring lies in
+bank 0, so the second round completes a word of each carrier in bank 0 on five consecutive cycles,
+four a cycle with the four ports in step, and the queue holds its full 16 words in every basic frame.
+The case checks that no receive overflow is counted and that every sample reaches ``m_axis`` in order.
+Under the mutant the first beats hold stale words::
+
+    ERROR m_axis AxC 19: beat e200220079000100d80029005b000200 after frame sync is not the start of a transmitted hyperframe
+
+Survivor 30 sits in the transmit admission of context 2. With fewer than four samples held it takes
+all of them whenever fewer are requested, so the read position skips the rest and the context runs
+dry early. The interface chapter gives zeros only for the samples missing, and the bench had let a
+context that the test stops send zeros anywhere. Case 5 of the regs run now starves AxC 2 instead of
+AxC 21, and it checks for AxC 2 and for AxC 9, which runs short on its single beat, that the first zero
+on the line follows the last sample pushed::
+
+    ERROR case 5: AxC 2 sent 134 of 136 samples and AxC 9 sent 4 of 4 before their zeros
+
+Both checks were seen to fail with their mutant on (``+signoff_mutant=13`` in the streams run and
+``+signoff_mutant=30`` in the regs run, with the arguments of the draw's ``.cmd`` files on a bench built
+from the draw's ``mutated.v``), and every run passes without mutants.
+
 .. list-table:: Mutation draws
    :header-rows: 1
 
    * - Draw
      - 62f63f9
      - 620f989
+     - 3f115c5
    * - Partition, all modules (26 of 30 needed)
      - 24 of 30 (80.0%), 1 proved equal, 1 set aside
      - 26 of 30 (86.7%), 1 proved equal, 1 set aside
+     - 26 of 30 (86.7%), 1 proved equal, 1 set aside
    * - Partition, control logic (14 of 20 needed)
+     - 18 of 20
      - 18 of 20
      - 18 of 20
    * - Top, all modules (26 of 30 needed)
      - 25 of 30 (83.3%), 1 proved equal
      - 25 of 30 (83.3%), 1 proved equal
+     - 27 of 30 (90.0%), 1 proved equal
    * - Top, control logic (14 of 20 needed)
+     - 15 of 20, 3 proved equal
      - 15 of 20, 3 proved equal
      - 15 of 20, 3 proved equal
    * - Partition bench, CPU time of the 12 runs together (40 s allowed)
      - 24.8 s
      - 24.6 s
+     - 26.6 s
 
 The partition's draw on 620f989 stopped only on its pending row (``nothing fails under the pending
 row cpri_port:mutants: remove the row``), which 4857221 removes. Run again on b67b9e3, it reads
 ``PASS  mutants      2 of 2 items passed, 433 s``, with bench 16 of 16.
+
+The top's draw on 3f115c5 caught mutant 13 in the streams run and mutant 30 in the regs run, and it
+stopped only on its pending row (``nothing fails under the pending row cpri_engine:mutants: remove
+the row``), which c5dc255 removes. It was not run again after that. Its bench took 22.0 s of CPU
+time, against 19.9 s for f02cc32 on the same machine. The partition's draw on 3f115c5, with the same
+bench, reads ``PASS  mutants      2 of 2 items passed, 420 s`` and keeps its survivors.
 
 Survivors
 ---------
@@ -103,9 +141,12 @@ Survivors
        it a write it writes the same data to the same entry again. The partition's draw sets such
        mutants aside as idle RAM pins; the top's analysis does not finish
      - survives, idle RAM pins only
-   * - Top 13 (``xbar_rx`` write count) and top 30 (``axc_ctx`` admission)
-     - Not worked on, because the top's AxC datapath is being rebuilt
-     - survive
+   * - Top 13, ``rtl/xbar_rx.sv:104``, bit 4 of bank 0's ``write_count + insert_count`` stuck at 0
+     - Twenty receive words for bank 0 in five cycles, streams case 3
+     - caught (streams)
+   * - Top 30, ``rtl/axc_ctx.sv:713``, ``hits < tx_fill[a][2:0]`` stuck at 0 for context 2
+     - A starved context sends every sample it holds before its zeros, regs case 5
+     - caught (regs)
 
 The two proofs run with ``tests/proofs/run.sh``, in about a minute, and each was seen to fail on a
 mutant that does change an output: with the reset of ``capture_valid`` also removed, and with port 2's
@@ -114,9 +155,8 @@ vendor queue full at 5 instead of 4 (found at depth 10).
 Open
 ----
 
-The top's draw stays under its bar, and its pending row now gives the reason of each survivor. Two
-of its five survivors lie in the datapath that is being rebuilt and one is proved equal, while the
-reset synchronizer's test bypass and the packer's idle map enable have no test. The survivors of the
+The top's draw now passes. Of its three survivors one is proved equal, while the reset
+synchronizer's test bypass and the packer's idle map enable have no test. The survivors of the
 control draws, which pass, were not worked on. The RTD range beyond 10 ms, and the value of
 ``cwrx_data`` while it is not valid, are not in the specification. Coverage and gatesim were not run
 again with the changed bench.
