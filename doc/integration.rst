@@ -1,11 +1,13 @@
 Integration notes
 =================
 
-``cpri_engine`` is delivered as a hard block of about 390 x 210 um (plan value) that contains four
-placed copies of the ``cpri_port`` partition, eight bank SRAMs and the top's own logic. Its SerDes
-pins and lane clocks are on the north edge, one group above each partition, and every other pin is on
-the south edge. The pins, registers and line format are specified in the interface chapter
-(``doc/interface.rst``).
+``cpri_engine`` is delivered as a hard block of 465.3 x 305.9 um (142,340 um2) that contains four
+placed copies of the ``cpri_port`` partition (105.8 x 147.2 um each), eight bank SRAMs and the top's
+own logic. Its 564 signal pins of the SerDes and lane clocks are on the north edge, one group above
+each partition, and its 543 other signal pins are on the south edge, all on M5. The block routes on
+M1 to M7. The pins, registers and line format are specified in the interface chapter
+(``doc/interface.rst``). The figures below come from the top's layout at commit 6e78b85 (run 19) and
+the partition's at commit 45fc612 (runs 14 and 18).
 
 Clocks
 ------
@@ -29,6 +31,11 @@ Clocks
      - 368.64 MHz
      - north
      - The parallel clock of each SerDes lane
+
+Each clock enters at its pin and has no tree outside the block. ``core_clk`` and ``axil_clk`` enter on
+the south edge, and the top's tree balances ``core_clk`` to its own registers, its banks and the four
+partition clock pins, against the insertion delay in the partition's timing view. The insertion
+delays that sign-off reads are given in the README with the run that made them.
 
 The engine times every path between ``axil_clk`` and ``core_clk`` as synchronous and balances the two
 trees against each other, so you must derive ``axil_clk`` from ``core_clk`` by a divider with aligned
@@ -146,7 +153,10 @@ Scan
      - Shift enable and test mode for every chain
      - 
 
-Scan shift runs at 100 MHz, with every clock at 10 ns and ``scan_en`` and ``test_mode`` at 1. Each
+Each chain is stitched by location after placement, with 1,014 to 1,381 registers in a partition's
+chain. ``build/LEVEL/reports/scan_chains.txt`` lists every chain's registers in shift order, and the
+order of the top's chains is given by its own report followed by each partition copy's. Scan shift
+runs at 100 MHz, with every clock at 10 ns and ``scan_en`` and ``test_mode`` at 1. Each
 chain stays within one clock domain, so shift every clock (``core_clk``, ``axil_clk`` and the four lane
 clocks) together. ``test_mode`` bypasses the reset synchronizers, which makes the reset pins act
 directly during test. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
@@ -155,39 +165,53 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are straps on M7 over the whole block, and the SoC grid connects
-to them on M7. The block routes signals on M1 to M7, so keep SoC signal routing over the block above
-M7. The static IR-drop limit of 3% per rail is the block's own, measured from its M7 pins and shared
-out as 1.0% in each partition and 2.0% in the top. The SoC's drop down to those pins is not part of
-it. The IR-drop figures count 3 mW for each ``fakeram_256x64`` and 0.8 mW for each
-``fakeram7_64x28``, 66.4 mW of macro power in all. These are assumed values, so the IR-drop results
-are estimates.
+to them on M7. Keep SoC signal routing over the block above M7. The static IR-drop limit of 3% per
+rail is the block's own, measured from its M7 pins and shared out as 1.0% in each partition and 2.0%
+in the top; the project's IR split check holds the sum. The SoC's drop down to those pins is not part
+of it. The IR-drop figures count 3 mW for each ``fakeram_256x64`` and 0.8 mW for each
+``fakeram7_64x28``, which are assumed values, so the IR-drop results are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into ``build/handoff/`` for the frozen design and for the ECO,
-at the partition and the top.
+``make handoff`` builds the views below into ``build/handoff/frozen/LEVEL`` and
+``build/handoff/eco/LEVEL`` for the frozen design and for the kit-update ECO, at the partition and
+the top. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Content
    * - GDS
-     - Layout of the block with the partitions merged in. The kit has no layout for the SRAMs, so the
-       GDS carries none for the macros.
+     - ``LEVEL.gds``
+     - Layout of the level, the top with the partition merged in. The kit has no layout for the
+       SRAMs, so the GDS carries only their outlines.
    * - LEF
+     - ``LEVEL.lef``
      - Abstract with outline, pins and routing blockages
    * - Liberty
-     - Timing model of the block at the slow and fast corners
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of the level at SS, TT and FF, each written in a session of its own from an SDC
+       without the port drivers
    * - Netlist
-     - Verilog netlist, hierarchical with the partition netlists
+     - ``LEVEL.v``
+     - Final Verilog netlist of the level, the partition as a module instance at the top
    * - SPEF
-     - Parasitics of each level
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the level. The kit has one set of extraction rules, so the three files hold the
+       same extraction.
    * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes
+
+The ECO views differ from the frozen ones as follows. The kit update bans every SLVT flip-flop and
+latch and every xp33 cell, and raises wire capacitance by 12% on M1 to M3 and 6% on M4 to M7. The
+frozen design uses none of the banned cells, so the ECO swaps nothing. The partition's ECO layout is
+the frozen one, timed on the new capacitance. The top's ECO adds 12 hold buffers and resizes one cell
+(13 of 183,975 instances), and its outline, pins, macros and clock roots are unchanged. Its parasitics
+and Liberty views come from the new extraction rules (run 17).
 
 The SRAMs come with typical-only Liberty, and the engine carries a 10% derate on them. Every timing
 figure that passes through an SRAM, the block's Liberty model among them, is therefore an estimate.
-Areas, slack and cell counts in the specification are plan values until a routed run replaces them,
-and the measured figures stand in the README and ``runs/``.
