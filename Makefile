@@ -47,9 +47,10 @@ all:
 	$(MAKE) LEVEL=cpri_port gds views image
 	$(MAKE) LEVEL=cpri_engine gds image
 
-# Build both levels to GDS, partition first, and run the sign-off of each level, then the project's
-# own checks on the placed and the routed layouts. Every step runs even where one before it failed,
-# and the target fails if any did.
+# Build both levels to GDS, partition first, and run the sign-off of each level, then the kit-update
+# ECO of each level and its sign-off, then the project's own checks on the placed and the routed
+# layouts and on the ECO. Every step runs even where one before it failed, and the target fails if
+# any did.
 LEVELS := cpri_port cpri_engine
 signoff:
 	@failed=""; \
@@ -57,9 +58,14 @@ signoff:
 	  $(MAKE) LEVEL=$$level gds $$([ $$level = cpri_port ] && echo views) image || failed="$$failed $$level:build"; \
 	  signoff run signoff/$$level.toml || failed="$$failed $$level:signoff"; \
 	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level eco $$([ $$level = cpri_port ] && echo eco-views) || failed="$$failed $$level:eco"; \
+	  signoff run signoff/$${level}_eco.toml || failed="$$failed $$level:eco-signoff"; \
+	done; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check || failed="$$failed $$level:check"; done; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	$(MAKE) checks-final || failed="$$failed checks-final"; \
+	$(MAKE) check-eco || failed="$$failed check-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every level signed off and checked"
 
 # The landing checks: bench and mutants, the partition placed and proved against the RTL, both
