@@ -189,3 +189,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (36 windows)
      - 6,075 um2, die 105.8 x 147.2 um, 56.0%
+   * - 19
+     - 6e78b85
+     - cpri_engine
+     - sign-off, drc apart; FAIL on stale pending rows
+     - +50.6 / 0
+     - +11.3
+     - 0
+     - see record
+     - 183,963 cells, 22,688 um2, die 465.3 x 305.9 um
