@@ -365,3 +365,8 @@ SLVT cells                  at most 28% of the cells
 Replacing the banned instances then changes under 4% of a level, which leaves about 4% of its
 instances for timing repair on the new RC. At 56% utilization the ECO has little room to upsize, so
 the margin is taken in the frozen design (design review DR-7) rather than left to the ECO.
+
+The frozen design uses none of the banned cells at either level, because the flow reads no SLVT
+sequential library and keeps every xp33 cell out, so the ECO swaps nothing. On the new capacitance
+the partition loses 3.2 ps of setup at SS and needs no change. The top loses about 4 ps, and its ECO
+adds 12 hold buffers and resizes one cell, 13 of 183,975 instances (run 17).
