@@ -78,6 +78,12 @@ The flow's own report reads 48.2 ps at ``scan_out[34]``, where a scan output of 
 to the south edge through six buffers. Sign-off reads +50.6 ps at SS in ``func``, just over the 50 ps
 kept for the kit update, and the own layout check, which reads the flow's report, fails on it.
 
+drc ran to completion on this layout in its run of its own (1 h 11 min at ``-j 8``)::
+
+    PASS  drc          3 of 3 items passed, 4279 s
+            note: the deck ran on 292 of the die's 1457 windows; --seed draws others
+            note: 129708 markers lie in 15 rules that stock blocks break too, and are not judged
+
 Own checks on this layout and on sign-off's netlists and parasitics: flat timing passes at both
 corners (setup +112.8 ps at SS over every partition crossing, limit 50; hold +11.1 ps at FF), scan
 shift passes through all 38 chains of both routed netlists (68,343 registers), and the IR split reads

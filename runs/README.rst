@@ -196,5 +196,5 @@ holds the figures of the last recorded sign-off run.
      - +50.6 / 0
      - +11.3
      - 0
-     - see record
+     - 0 (292 windows)
      - 183,963 cells, 22,688 um2, die 465.3 x 305.9 um
