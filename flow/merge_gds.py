@@ -56,5 +56,8 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(environment["OUTPUT_GDS"])
+# Write no time stamps, so that the same layout always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(environment["OUTPUT_GDS"], save_options)
 print(f"gds: wrote {environment['OUTPUT_GDS']} with {layout.cells()} cells")
