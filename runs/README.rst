@@ -198,3 +198,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (292 windows)
      - 183,963 cells, 22,688 um2, die 465.3 x 305.9 um
+   * - 20
+     - a5e4214
+     - cpri_engine
+     - bench, coverage, mutants
+     - none
+     - none
+     - none
+     - none
+     - mutants 27 of 30
