@@ -152,7 +152,7 @@ router violation::
 
 Its sign-off ran from a separate checkout at commit 60c1d0b with every check but bench, coverage
 and mutants (the RTL and testbench are the frozen ones, judged in runs 18 and 19), drc in a run of
-its own: {TOP_ECO_RESULT}
+its own: see below.
 
 .. list-table:: Top before and after the kit update
    :header-rows: 1
@@ -162,7 +162,7 @@ its own: {TOP_ECO_RESULT}
      - ECO, new RC
    * - Setup at SS / hold at FF (sign-off)
      - +50.6 / +11.3 ps (run 19)
-     - {TOP_ECO_SLACK}
+     - see below
    * - Banned instances
      - 0
      - 0
