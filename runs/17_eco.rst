@@ -152,7 +152,19 @@ router violation::
 
 Its sign-off ran from a separate checkout at commit 60c1d0b with every check but bench, coverage
 and mutants (the RTL and testbench are the frozen ones, judged in runs 18 and 19), drc in a run of
-its own: see below.
+its own (1 h 3 min at ``-j 8``)::
+
+    PASS  frozen       4 of 4 items passed, 804 s
+    PASS  slack        39 of 39 items passed, 1300 s
+    PASS  drc          3 of 3 items passed, 3777 s
+    ERROR goals        error bench_axis_busy_pct: this run measured no figure bench_axis_busy_pct
+    SIGNOFF FAIL cpri_engine_eco (not signed off): 22 passed; failed: size, goals
+
+Every check that ran passed but two. size is the frozen top's open item, whose pending row for this
+configuration was added after the run started. goals could not read the stream load, because the
+bench was left out of this run. The power figure of this run (107.8 mW) comes without the bench's
+activity and is not comparable with run 19's 275.6 mW. IR drop read 0.55%, and sign-off counted the
+same 12 added and 1 resized cells and 27 rerouted nets.
 
 .. list-table:: Top before and after the kit update
    :header-rows: 1
@@ -162,7 +174,10 @@ its own: see below.
      - ECO, new RC
    * - Setup at SS / hold at FF (sign-off)
      - +50.6 / +11.3 ps (run 19)
-     - see below
+     - +45.7 / +13.6 ps
+   * - drc (292 windows)
+     - clean (run 19)
+     - clean
    * - Banned instances
      - 0
      - 0

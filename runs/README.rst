@@ -207,3 +207,12 @@ holds the figures of the last recorded sign-off run.
      - none
      - none
      - mutants 27 of 30
+   * - 17
+     - 60c1d0b
+     - cpri_engine ECO
+     - sign-off without bench, drc apart
+     - +45.7 / 0
+     - +13.6
+     - 0
+     - 0 (292 windows)
+     - 13 of 183,975 instances changed
