@@ -47,26 +47,70 @@ all:
 	$(MAKE) LEVEL=cpri_port gds views image
 	$(MAKE) LEVEL=cpri_engine gds image
 
-# Build both levels to GDS, partition first, and run the sign-off of each level, then the kit-update
-# ECO of each level and its sign-off, then the project's own checks on the placed and the routed
-# layouts and on the ECO. Every step runs even where one before it failed, and the target fails if
-# any did.
+# make signoff builds both levels to GDS, partition first, runs the sign-off of each level, then the
+# kit-update ECO of each level and its sign-off, and the project's own checks on the placed and the
+# routed layouts and on the ECO. The steps below run side by side where their inputs allow, with one
+# sign-off of the top at a time: each holds about 20 GB while it times the top. The top's sign-off
+# waits for the partition's, whose verdict its levels check reads. Every step runs even where one
+# before it failed: a step's output goes to build/signoff_steps/STEP.log, a failed step is listed in
+# build/signoff_steps/failed, and the target fails if any step failed or any sign-off run was not
+# SIGNOFF PASS.
 LEVELS := cpri_port cpri_engine
+STEPS := build/signoff_steps
+SIGNOFF_STEPS := build-port build-top signoff-port signoff-top eco-port eco-top signoff-port-eco signoff-top-eco \
+  check-port check-top checks checks-final check-eco
+# cores of each sign-off run: the partition's runs beside the top's layout, the top's alone
+SIGNOFF_JOBS_cpri_port := 10
+SIGNOFF_JOBS_cpri_port_eco := 4
+SIGNOFF_JOBS_cpri_engine := 8
+SIGNOFF_JOBS_cpri_engine_eco := 12
+
 signoff:
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level gds $$([ $$level = cpri_port ] && echo views) image || failed="$$failed $$level:build"; \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level:signoff"; \
-	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level eco $$([ $$level = cpri_port ] && echo eco-views) || failed="$$failed $$level:eco"; \
-	  signoff run signoff/$${level}_eco.toml || failed="$$failed $$level:eco-signoff"; \
-	done; \
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check || failed="$$failed $$level:check"; done; \
-	$(MAKE) checks || failed="$$failed checks"; \
-	$(MAKE) checks-final || failed="$$failed checks-final"; \
-	$(MAKE) check-eco || failed="$$failed check-eco"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every level signed off and checked"
+	@rm -rf $(STEPS) && mkdir -p $(STEPS)
+	@$(MAKE) --no-print-directory -j 8 $(addprefix step-,$(SIGNOFF_STEPS)) || echo make >> $(STEPS)/failed
+	@echo "[signoff] verdicts:"; for log in $(STEPS)/signoff-*.log; do \
+	  echo "  $$(basename $$log .log): $$(grep -h '^SIGNOFF ' $$log || echo 'no verdict')"; done
+	@if [ -s $(STEPS)/failed ]; then echo "[signoff] failed: $$(tr '\n' ' ' < $(STEPS)/failed)"; exit 1; fi
+	@if grep -L '^SIGNOFF PASS' $(STEPS)/signoff-*.log | grep -q .; then \
+	  echo "[signoff] every step ran and every check passed, but not every level is signed off"; exit 1; fi
+	@echo "[signoff] every level signed off and checked"
+
+# step NAME COMMAND: run COMMAND into the step's log, and list the step as failed where it fails
+define step
+@echo "[signoff] $(1) started at $$(date +%H:%M:%S)"
+@if { $(2); } > $(STEPS)/$(1).log 2>&1; then echo "[signoff] $(1) done at $$(date +%H:%M:%S)"; \
+  else echo $(1) >> $(STEPS)/failed; echo "[signoff] $(1) FAILED at $$(date +%H:%M:%S), see $(STEPS)/$(1).log"; fi
+@grep -h '^SIGNOFF ' $(STEPS)/$(1).log || true
+endef
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1))
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+step-build-port:
+	$(call step,build-port,$(MAKE) LEVEL=cpri_port gds views image)
+step-build-top: step-build-port
+	$(call step,build-top,$(MAKE) LEVEL=cpri_engine gds image)
+step-signoff-port: step-build-port
+	$(call step,signoff-port,$(call signoff_run,cpri_port))
+step-signoff-top: step-build-top step-signoff-port
+	$(call step,signoff-top,$(call signoff_run,cpri_engine))
+step-eco-port: step-build-port
+	$(call step,eco-port,$(MAKE) LEVEL=cpri_port eco eco-views)
+step-eco-top: step-build-top step-eco-port
+	$(call step,eco-top,$(MAKE) LEVEL=cpri_engine eco)
+step-signoff-port-eco: step-eco-port step-signoff-port
+	$(call step,signoff-port-eco,$(call signoff_run,cpri_port_eco))
+step-signoff-top-eco: step-eco-top step-signoff-port-eco step-signoff-top
+	$(call step,signoff-top-eco,$(call signoff_run,cpri_engine_eco))
+step-check-port: step-build-port
+	$(call step,check-port,$(MAKE) LEVEL=cpri_port check)
+step-check-top: step-build-top
+	$(call step,check-top,$(MAKE) LEVEL=cpri_engine check)
+step-checks: step-build-top
+	$(call step,checks,$(MAKE) checks)
+step-checks-final: step-signoff-port step-signoff-top
+	$(call step,checks-final,$(MAKE) checks-final)
+step-check-eco: step-eco-top
+	$(call step,check-eco,$(MAKE) check-eco)
 
 # The landing checks: bench and mutants, the partition placed and proved against the RTL, both
 # levels' constraints held to the limits, and the floorplan and own checks on their damaged cases. The
