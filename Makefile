@@ -38,7 +38,7 @@ export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 STAGES := synth floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
 
-.PHONY: all ci signoff $(STAGES) gds image views early-views equivalence early check check-faults FORCE
+.PHONY: all ci signoff $(STAGES) close gds image views early-views equivalence early check check-faults FORCE
 FORCE:
 
 # Build every level, partition first. One level goes up to a stage with, for example,
@@ -230,12 +230,32 @@ $(B)/detail_route.stamp: $(B)/global_route.odb flow/detail_route.tcl $(LAYOUT_IN
 $(B)/detail_route.odb: $(B)/detail_route.stamp
 	@export $(call layout_env,detail_route,$(B)/global_route.odb); $(call run_layout,flow/detail_route.tcl,$(LOGS)/detail_route.log)
 
+# Closing pass on the routed database, where a level sets CLOSE_SETUP_MARGIN: the ECO script, on the
+# kit's own RC and with nothing banned, repairs the last paths under the margins on the extracted
+# layout, sizing first, with every other cell held in place, and routes what it changed.
+ifneq ($(CLOSE_SETUP_MARGIN),)
+ROUTED_STAGE_DB := $(B)/close.odb
+close_SETTINGS := CLOSE_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SLEW_MARGIN DPL_MAX_DISPLACEMENT CASE_PORTS \
+  MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS FAST_LIBS
+$(B)/close.stamp: $(B)/detail_route.odb flow/eco.tcl $(ECO_HOOK) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(close_SETTINGS) $(LAYOUT_SETTINGS))
+$(B)/close.odb: $(B)/close.stamp
+	@export $(call layout_env,close,$(B)/detail_route.odb) FAST_LIB_FILES="$(FAST_LIBS)" ECO_NAME=close \
+	  OUTPUT_SPEF=$(REPORTS_DIR)/close.spef ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
+	  ECO_BANNED_CELLS= ECO_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules; \
+	  $(call run_layout,flow/eco.tcl,$(LOGS)/close.log)
+	@grep -h -e "^close: " -e "^drc: " $(LOGS)/close.log
+else
+ROUTED_STAGE_DB := $(B)/detail_route.odb
+endif
+close: $(ROUTED_STAGE_DB)
+
 # final database, DEF, netlist and parasitics
 FINAL := $(B)/finish.odb $(B)/finish.def $(B)/finish.v $(B)/finish.spef
-$(B)/finish.stamp: $(B)/detail_route.odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
+$(B)/finish.stamp: $(ROUTED_STAGE_DB) flow/finish.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(finish_SETTINGS) $(LAYOUT_SETTINGS))
 $(FINAL) &: $(B)/finish.stamp
-	@export $(call layout_env,finish,$(B)/detail_route.odb) OUTPUT_DEF=$(B)/finish.def OUTPUT_NETLIST=$(B)/finish.v \
+	@export $(call layout_env,finish,$(ROUTED_STAGE_DB)) OUTPUT_DEF=$(B)/finish.def OUTPUT_NETLIST=$(B)/finish.v \
 	  OUTPUT_SPEF=$(B)/finish.spef; $(call run_layout,flow/finish.tcl,$(LOGS)/finish.log)
 
 # GDS: the routed DEF with the kit's cell layouts and, at the top, the partition's GDS merged in. The

@@ -96,6 +96,10 @@ export SRAM_ADDRESS_PINS = addr_in*
 export TIMING_SETUP_MARGIN = 50
 export HOLD_SLACK_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 10
+# The closing pass on the routed layout repairs setup to 55 ps on the flow's extraction: at 50 ps after
+# global routing, a scan output of port 3 that crosses the die read 48.2 ps at finish (run 19). The
+# 5 ps over the kit-update margin cover the rerouting of what the pass changes.
+export CLOSE_SETUP_MARGIN = 55
 # Slew is repaired without a margin, as in run 06, whose slew misses at sign-off lay on the case
 # ports' nets alone (run 09). Those nets now get their own repair at global routing.
 export SLEW_MARGIN =

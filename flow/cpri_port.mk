@@ -7,6 +7,7 @@ export PARTITION =
 export CTS_CLUSTER_SIZE =
 export CTS_CLUSTER_DIAMETER =
 export SRAM_CLOCK_BUFFER =
+export CLOSE_SETUP_MARGIN =
 export GDS_ALLOW_EMPTY = fakeram_256x64 fakeram7_64x28
 export SDC_FILE = constraints/cpri_port.func.sdc
 

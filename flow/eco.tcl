@@ -1,7 +1,12 @@
-# Kit-update ECO on the routed database
+# ECO on a routed database: the kit-update ECO, and the closing pass of the frozen flow
+#
+# The kit-update ECO (ECO_NAME eco) swaps the banned cells and repairs on the updated kit's RC. The
+# closing pass (ECO_NAME close) gives no banned cells and the kit's own RC, and repairs the last paths
+# under the margins on the extracted routed layout. Each prints and reports under its name.
 
 source [file join [file dirname [info script]] common.tcl]
 
+set eco [setting ECO_NAME eco]
 load_clocked_design
 source $::env(ECO_LAYER_RC)
 flow_hook eco
@@ -16,7 +21,7 @@ proc hook_options {name} {
 # setup and hold at every corner on the parasitics last read, under a label
 proc report_eco_slack {label} {
   foreach corner [timing_corners] {
-    puts [format "eco: %s, %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $label $corner \
+    puts [format "%s: %s, %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $::eco $label $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
@@ -28,7 +33,7 @@ proc report_limits {label file} {
   set report [open $file]
   set count [regexp -all {VIOLATED} [read $report]]
   close $report
-  puts "eco: $label, $count slew, load or fanout violations"
+  puts "$::eco: $label, $count slew, load or fanout violations"
 }
 
 # extract with the given rules and time both corners on the result
@@ -68,21 +73,27 @@ set frozen_nets [connections]
 
 # the frozen design on the old and the new RC
 set old_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_and_time $old_rules [report_file eco_frozen_old_rc.spef] "frozen, old RC"
-extract_and_time $::env(ECO_RULES) [report_file eco_frozen_new_rc.spef] "frozen, new RC"
-report_limits "frozen, new RC" [report_file eco_frozen_limits.txt]
+# The kit-update ECO starts from the frozen design, the closing pass from the routed one.
+set new_rc [expr {$::env(ECO_RULES) ne $old_rules}]
+set start [expr {$new_rc ? "frozen" : "routed"}]
+extract_and_time $old_rules [report_file ${eco}_frozen_old_rc.spef] "$start, old RC"
+if {$new_rc} { extract_and_time $::env(ECO_RULES) [report_file ${eco}_frozen_new_rc.spef] "$start, new RC" }
+report_limits "$start, [expr {$new_rc ? "new" : "old"}] RC" [report_file ${eco}_frozen_limits.txt]
 
 # banned cells: never used again, and each instance swapped for its nearest allowed twin
+# The closing pass names no list and bans nothing.
 set banned {}
-set report [open $::env(ECO_BANNED_CELLS)]
-foreach line [split [read $report] \n] {
-  if {[llength $line] == 2} { dict set banned [lindex $line 0] [lindex $line 1] }
+if {[setting ECO_BANNED_CELLS ""] ne ""} {
+  set report [open $::env(ECO_BANNED_CELLS)]
+  foreach line [split [read $report] \n] {
+    if {[llength $line] == 2} { dict set banned [lindex $line 0] [lindex $line 1] }
+  }
+  close $report
+  if {![dict size $banned]} { error "$::env(ECO_BANNED_CELLS) names no cell" }
 }
-close $report
-if {![dict size $banned]} { error "$::env(ECO_BANNED_CELLS) names no cell" }
 set loaded [get_lib_cells -quiet [dict keys $banned]]
 if {[llength $loaded]} { set_dont_use $loaded }
-puts "eco: [dict size $banned] banned cells, [llength [lsort -unique [lmap cell $loaded { get_name $cell }]]] of them in the libraries read"
+puts "$eco: [dict size $banned] banned cells, [llength [lsort -unique [lmap cell $loaded { get_name $cell }]]] of them in the libraries read"
 
 proc allowed {name} {
   if {[dict exists $::banned $name]} { return 0 }
@@ -146,7 +157,7 @@ remove_fillers
 global_route -start_incremental
 
 set found [banned_instances]
-puts "eco: [llength $found] banned instances before the swap"
+puts "$eco: [llength $found] banned instances before the swap"
 set swaps {}
 foreach inst $found {
   set master [$inst getMaster]
@@ -155,9 +166,9 @@ foreach inst $found {
   $inst swapMaster $twin
   dict incr swaps "[$master getName] to [$twin getName]"
 }
-dict for {swap count} $swaps { puts "eco: $count $swap" }
+dict for {swap count} $swaps { puts "$eco: $count $swap" }
 set left [llength [banned_instances]]
-puts "eco: $left banned instances after the swap"
+puts "$eco: $left banned instances after the swap"
 if {$left} { error "$left banned instances are left" }
 
 # Repair setup by sizing alone, then slew and load, then setup with buffers where sizing was not
@@ -177,7 +188,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -
 set before [cell_names]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   {*}[hook_options eco_hold_options]
-report_hold_cells eco $before
+report_hold_cells $eco $before
 
 # Legalize the new and resized cells alone: every other cell is locked for the placer.
 set statuses {}
@@ -219,7 +230,7 @@ dict for {name place} $now {
 }
 set removed [llength [lmap name [dict keys $frozen] { if {[dict exists $now $name]} continue; set name }]]
 set total [dict size $frozen]
-puts [format "eco: %d added, %d removed, %d resized, %d moved of %d cells, %d changed (%.2f%%)" $added $removed \
+puts [format "$eco: %d added, %d removed, %d resized, %d moved of %d cells, %d changed (%.2f%%)" $added $removed \
   $resized $moved $total [expr {[dict size $touched] + $removed}] [expr {100.0 * ([dict size $touched] + $removed) / $total}]]
 
 # Take the wires off each net whose connections changed, or whose cells moved or changed their pin
@@ -246,10 +257,10 @@ dict for {name pins} $nets {
     incr destroyed
   }
 }
-puts "eco: $changed_nets nets to route again, $destroyed of them still with wires, taken off"
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+puts "$eco: $changed_nets nets to route again, $destroyed of them still with wires, taken off"
+global_route -end_incremental -congestion_report_file [report_file ${eco}_congestion.rpt]
 
-set drc_report [report_file eco_drc.rpt]
+set drc_report [report_file ${eco}_drc.rpt]
 detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 set violations 0
@@ -271,14 +282,14 @@ check_macros
 # Write the database and DEF ahead of extraction, which drops the router's patches.
 save_design
 
-# the ECO on the new RC, which its parasitics carry, and on the old RC for comparison
+# the result on the RC that its parasitics carry, and on the old RC for comparison where they differ
 extract_parasitics -ext_model_file $::env(ECO_RULES)
 write_spef $::env(OUTPUT_SPEF)
 foreach corner [timing_corners] { read_spef -corner $corner $::env(OUTPUT_SPEF) }
-report_eco_slack "eco, new RC"
+report_eco_slack "$eco, [expr {$new_rc ? "new" : "old"}] RC"
 check_endpoints
-report_clock_tree_summary eco
-report_timing_summary eco_timing.txt
-report_limits "eco, new RC" [report_file eco_limits.txt]
+report_clock_tree_summary $eco
+report_timing_summary ${eco}_timing.txt
+report_limits "$eco, [expr {$new_rc ? "new" : "old"}] RC" [report_file ${eco}_limits.txt]
 report_design_area
-extract_and_time $old_rules [report_file eco_old_rc.spef] "eco, old RC"
+if {$new_rc} { extract_and_time $old_rules [report_file ${eco}_old_rc.spef] "$eco, old RC" }
