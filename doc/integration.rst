@@ -6,7 +6,7 @@ placed copies of the ``cpri_port`` partition (105.8 x 147.2 um each), eight bank
 own logic. Its 564 signal pins of the SerDes and lane clocks are on the north edge, one group above
 each partition, and its 543 other signal pins are on the south edge, all on M5. The block routes on
 M1 to M7. The pins, registers and line format are specified in the interface chapter
-(``doc/interface.rst``). The figures below come from the top's layout at commit 6e78b85 (run 19) and
+(``doc/interface.rst``). The figures below come from the top's layout at commit 1f5aa20 (run 21) and
 the partition's at commit 45fc612 (runs 14 and 18).
 
 Clocks
@@ -208,10 +208,10 @@ the top. Nothing of it is committed.
 
 The ECO views differ from the frozen ones as follows. The kit update bans every SLVT flip-flop and
 latch and every xp33 cell, and raises wire capacitance by 12% on M1 to M3 and 6% on M4 to M7. The
-frozen design uses none of the banned cells, so the ECO swaps nothing. The partition's ECO layout is
-the frozen one, timed on the new capacitance. The top's ECO adds 12 hold buffers and resizes one cell
-(13 of 183,975 instances), and its outline, pins, macros and clock roots are unchanged. Its parasitics
-and Liberty views come from the new extraction rules (run 17).
+frozen design uses none of the banned cells, so the ECO swaps nothing, and both levels meet the ECO's
+margins on the new capacitance, so it changes nothing: the ECO layouts, netlists, outlines, pins,
+macros and clock roots are the frozen ones (runs 17 and 21). The ECO's parasitics and Liberty views
+come from the new extraction rules and its timing from the new capacitance.
 
 The SRAMs come with typical-only Liberty, and the engine carries a 10% derate on them. Every timing
 figure that passes through an SRAM, the block's Liberty model among them, is therefore an estimate.

@@ -216,3 +216,21 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (292 windows)
      - 13 of 183,975 instances changed
+   * - 21
+     - 1f5aa20
+     - cpri_engine
+     - closing pass on the routed top
+     - +52.1 / 0 (flow)
+     - +15.1 (flow)
+     - 0
+     - 0 (router)
+     - 23 of 183,975 cells changed
+   * - 21
+     - 1f5aa20
+     - both levels and ECOs
+     - ``make signoff`` from a clean checkout
+     - top +57.4 / 0
+     - top +13.5
+     - 0
+     - 0 (36 and 292 windows)
+     - release run: partition PASS, top FAIL on record, ECOs open

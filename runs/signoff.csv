@@ -1,4 +1,34 @@
 name,figure,value
+cpri_engine,bench_axis_busy_pct,69.12
+cpri_engine,bench_cycles,78727
+cpri_engine,cell_area_um2,22689.4
+cpri_engine,core_area_um2,140684
+cpri_engine,die_area_um2,142345
+cpri_engine,excepted_endpoints,16344
+cpri_engine,exceptions,8
+cpri_engine,hold_slack_ns,0.013536
+cpri_engine,max_delays_ns,3
+cpri_engine,period_ns,1
+cpri_engine,power_mw,275.883
+cpri_engine,setup_slack_ns,0.057356
+cpri_engine,synth_cells,119365
+cpri_engine,timed_endpoints,113739
+cpri_engine,wire_length_um,1.5334e+06
+cpri_engine_eco,bench_axis_busy_pct,69.12
+cpri_engine_eco,bench_cycles,78727
+cpri_engine_eco,cell_area_um2,22689.4
+cpri_engine_eco,core_area_um2,140684
+cpri_engine_eco,die_area_um2,142345
+cpri_engine_eco,excepted_endpoints,16344
+cpri_engine_eco,exceptions,8
+cpri_engine_eco,hold_slack_ns,0.013625
+cpri_engine_eco,max_delays_ns,3
+cpri_engine_eco,period_ns,1
+cpri_engine_eco,power_mw,276.585
+cpri_engine_eco,setup_slack_ns,0.050435
+cpri_engine_eco,synth_cells,119365
+cpri_engine_eco,timed_endpoints,113739
+cpri_engine_eco,wire_length_um,1.5334e+06
 cpri_port,bench_axis_busy_pct,69.12
 cpri_port,bench_cycles,78727
 cpri_port,cell_area_um2,6074.96
