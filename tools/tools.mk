@@ -18,6 +18,13 @@ echo "[$(LEVEL)] synthesis"; $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail
   grep -h "FLOW-040" $(1) || true
 endef
 
+# run_unit_synthesis LOG: one unit of the level alone, from UNIT, UNIT_DIR and the settings in the
+# environment, its cell and register counts on the console
+define run_unit_synthesis
+echo "[$(LEVEL)] synthesis of $$UNIT alone"; $(SYNTH_TOOL) tools/synth_unit.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }; \
+  grep -h -e "^cells " -e "^registers " $$UNIT_DIR/results.txt
+endef
+
 # run_layout SCRIPT LOG: one layout stage, its summary lines on the console
 define run_layout
 echo "[$(LEVEL)] $$STAGE"; $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }; \
