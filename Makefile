@@ -184,6 +184,15 @@ $(B)/synth.stamp: $(VERILOG_FILES) tools/synth.tcl $(SDC_FILE) FORCE
 $(B)/1_synth.v: $(B)/synth.stamp
 	@export LIB_FILES="$(KIT_LIBS)"; $(call run_synthesis,$(LOGS)/synth.log)
 
+# One unit alone for a size budget, with only its clocks constrained, for example
+# make LEVEL=cpri_engine unit UNIT=axc_ctx UNIT_CLOCKS="clk 1000" UNIT_PARAMETERS=NUM_AXC=24
+.PHONY: unit
+unit:
+	@mkdir -p $(B)/unit/$(UNIT)
+	@export LIB_FILES="$(KIT_LIBS)" UNIT=$(UNIT) UNIT_DIR=$(B)/unit/$(UNIT) UNIT_CLOCKS="$(UNIT_CLOCKS)" \
+	  UNIT_PARAMETERS="$(UNIT_PARAMETERS)" UNIT_BOXES="$(UNIT_BOXES)" UNIT_KEEP="$(UNIT_KEEP)"; \
+	  $(call run_unit_synthesis,$(B)/unit/$(UNIT)/synth.log)
+
 # layout stages, each from the database of the one before
 $(B)/floorplan.stamp: $(B)/1_synth.v flow/floorplan.tcl flow/plan/$(LEVEL).tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(floorplan_SETTINGS) $(LAYOUT_SETTINGS))

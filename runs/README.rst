@@ -234,3 +234,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (36 and 292 windows)
      - release run: partition PASS, top FAIL on record, ECOs open
+   * - 22
+     - ca6e7f0
+     - cpri_engine datapath units
+     - unit synthesis
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 109,940 cells in the five datapath units at ``NUM_AXC`` = 24
