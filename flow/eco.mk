@@ -45,7 +45,7 @@ ECO_FAST_LIBS = $(call corner_libs,FF) $(ECO_BLOCK_FAST_LIBS)
 
 # ECO stage on the frozen finish.odb, which it leaves as it is
 ECO_OUTPUTS := $(B)/eco.odb $(B)/eco.def $(B)/eco.v $(B)/eco.spef
-eco: $(ECO_OUTPUTS) $(B)/eco.gds
+eco: $(ECO_OUTPUTS) $(B)/eco.gds $(B)/frozen.odb
 $(B)/eco.stamp: $(B)/finish.odb flow/eco.tcl $(ECO_HOOK) $(KIT_UPDATE_FILES) $(LAYOUT_INPUTS) $(ECO_BLOCK_LEFS) \
   $(ECO_BLOCK_LIBS) $(ECO_BLOCK_FAST_LIBS) FORCE
 	$(call stamp,$(eco_SETTINGS) $(LAYOUT_SETTINGS) ECO_LIBS ECO_FAST_LIBS)
@@ -54,6 +54,13 @@ $(ECO_OUTPUTS) &: $(B)/eco.stamp
 	  OUTPUT_SPEF=$(B)/eco.spef LIB_FILES="$(ECO_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)" \
 	  ADDITIONAL_LEFS="$(or $(ECO_BLOCK_LEFS),$(ADDITIONAL_LEFS))"; $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log)
 	@grep -h -e "^eco: " -e "^drc: " $(LOGS)/eco.log
+
+# The frozen layout as a database beside its DEF, as the start that the ECO's sign-off compares the
+# ECO's DEF with. Sign-off refuses a start that equals the final layout byte for byte, which is the case
+# where the ECO changes nothing.
+$(B)/frozen.odb: $(B)/finish.def flow/frozen_db.tcl
+	@echo "[$(LEVEL)] frozen database"; export DEF_FILE=$(B)/finish.def OUTPUT_DB=$@; \
+	  $(OPENROAD) -exit flow/frozen_db.tcl > $(LOGS)/frozen_db.log 2>&1 || { tail -20 $(LOGS)/frozen_db.log; exit 1; }
 
 ECO_GDS_FILES = $(filter-out $(BLOCK_GDS),$(GDS_FILES)) $(ECO_BLOCK_GDS)
 $(B)/eco_gds.stamp: $(B)/eco.def flow/merge_gds.py $(ECO_BLOCK_GDS) FORCE

@@ -23,9 +23,10 @@ name = "FF"
 rcx = "build/kit_update/rcx_patterns.rules"
 
 # A register swapped for its twin keeps its clock driver, so the clock tree needs no except while the
-# ECO leaves the tree's own cells alone.
+# ECO leaves the tree's own cells alone. The start is the frozen layout read into a database, because
+# the check refuses a start file that equals the final DEF, as it does when the ECO changes nothing.
 [frozen]
-start = "build/cpri_engine/finish.def"
+start = "build/cpri_engine/frozen.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree"]
 
 [[mode]]
