@@ -3,9 +3,9 @@
 
 out=build/ci
 jobs=4
-# The mutants set the wall time. Where CI has a machine of its own, CI_MUTANT_JOBS can give them the
-# cores that the other stream leaves.
-mutant_jobs=${CI_MUTANT_JOBS:-$jobs}
+# The mutants set the wall time, so they take eight threads beside the other stream's four, which
+# leaves three of a 15-core machine free. CI_MUTANT_JOBS sets another count.
+mutant_jobs=${CI_MUTANT_JOBS:-8}
 steps=10
 mkdir -p "$out"
 rm -f "$out/results"
@@ -52,8 +52,7 @@ layout_checks() {
   run_step own-check-faults make checks-faults
 }
 
-# The mutants need nothing that the other steps build, so the two streams run side by side, each on
-# its own four threads.
+# The mutants need nothing that the other steps build, so the two streams run side by side.
 start=$SECONDS
 function_checks &
 layout_checks &
