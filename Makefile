@@ -44,8 +44,8 @@ FORCE:
 # Build every level, partition first. One level goes up to a stage with, for example,
 # make LEVEL=cpri_port global_place.
 all:
-	$(MAKE) LEVEL=cpri_port gds views image
-	$(MAKE) LEVEL=cpri_engine gds image
+	$(MAKE) LEVEL=cpri_port gds views image image-units
+	$(MAKE) LEVEL=cpri_engine gds image image-units
 
 # make signoff builds both levels to GDS, partition first, runs the sign-off of each level, then the
 # kit-update ECO of each level and its sign-off, and the project's own checks on the placed and the
@@ -86,9 +86,9 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1))
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 step-build-port:
-	$(call step,build-port,$(MAKE) LEVEL=cpri_port gds views image)
+	$(call step,build-port,$(MAKE) LEVEL=cpri_port gds views image image-units)
 step-build-top: step-build-port
-	$(call step,build-top,$(MAKE) LEVEL=cpri_engine gds image)
+	$(call step,build-top,$(MAKE) LEVEL=cpri_engine gds image image-units)
 step-signoff-port: step-build-port
 	$(call step,signoff-port,$(call signoff_run,cpri_port))
 step-signoff-top: step-build-top step-signoff-port
@@ -284,6 +284,16 @@ image: $(B)/$(LEVEL).png
 $(B)/$(LEVEL).png: $(B)/finish.def flow/image.tcl
 	@echo "[$(LEVEL)] image"; export DEF_FILE=$(B)/finish.def IMAGE=$@ IMAGE_WIDTH=600; \
 	  $(call run_image,flow/image.tcl,$(LOGS)/image.log)
+
+# unit picture: cells coloured by the RTL unit they belong to, macros outlined and named
+.PHONY: image-units
+UNITS_IMAGE_WIDTH = $(if $(filter cpri_port,$(LEVEL)),500,900)
+image-units: $(B)/$(LEVEL)_units.png
+$(B)/$(LEVEL)_units.png: $(B)/finish.def flow/image_units.py
+	@echo "[$(LEVEL)] image-units"; export DEF_FILE=$(B)/finish.def IMAGE=$@ IMAGE_WIDTH=$(UNITS_IMAGE_WIDTH) \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(ADDITIONAL_LEFS)"; \
+	  $(KLAYOUT) -zz -r flow/image_units.py > $(LOGS)/image_units.log 2>&1 || { tail -20 $(LOGS)/image_units.log; exit 1; }; \
+	  grep -h "^units:" $(LOGS)/image_units.log
 
 # Partition views from the routed partition and its parasitics, one session for each corner. Their
 # SDC leaves out the port drivers, which would count into every arc, and the derates, which the level

@@ -283,6 +283,12 @@ macro stands against the east edge with its pin side facing west (``R0``). The p
 and both maps form the band along the south edge next to the crossbar pins. The partition routes on M1
 to M6.
 
+.. figure:: images/cpri_port_units.png
+   :width: 300
+
+   The routed partition of release 1.0 by unit (``make LEVEL=cpri_port image-units``). Logic cells
+   whose names keep no unit are drawn in the unit of most of the cells that their nets join.
+
 Floorplan of the top
 --------------------
 
@@ -299,6 +305,13 @@ context is striped over all four banks of its direction, each port reaches every
 spans the whole width. The stream, C&M, frame pulse, AXI4-Lite, scan and ``core_clk`` pins are on the
 south edge. The top routes on M1 to M7. The die is about 390 x 210 um as a plan value and is re-derived
 together with the partition outline.
+
+.. figure:: images/cpri_engine_units.png
+   :width: 540
+
+   The routed top of release 1.0 by unit (``make LEVEL=cpri_engine image-units``), drawn in the same
+   way. Most of the transmit crossbar lies beside its banks, but the receive crossbar's write queues,
+   which every port writes, gather at the west end beside banks rx0 and tx0.
 
 Clock trees and scan
 --------------------
