@@ -5,8 +5,8 @@ Before design work the plan was checked by working concrete cases through it ste
 covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Every fault below was shown with a failing case,
 and the specification was changed to fix it. A serious fault breaks a requirement in normal operation
-or at sign-off, and a lesser one costs a corner case or some margin. Any later change to the
-architecture is checked in the same way.
+or at sign-off, and a lesser one costs a corner case or some margin. A blocking fault has to be
+fixed before RTL is written. Any later change to the architecture is checked in the same way.
 
 DR-16 to DR-21 come from a second reading of the plan, made after both levels had been routed once.
 Each case was turned into a directed test and run on the design as it stood. DR-16, DR-17 and DR-21
@@ -14,6 +14,14 @@ were already handled by the design, though the specification's text still descri
 scheme for DR-16 and DR-17. DR-18 was handled except for an access accepted just before a core reset,
 which was carried out after it; DR-19 and DR-20 failed. All three were fixed. The test of DR-17 found
 DR-22, which was fixed after RTL freeze.
+
+R1.1-1 to R1.1-5 come from a reading of the release 1.1 plan, which set out to bring the top under
+51,000 cells with a new AxC datapath. DR-23 to DR-35 come from the review of the fourth datapath's
+specification that followed, made before any RTL by a review with no part in the scheme. It worked its
+cases through the requirements, the specification, the interface and the testbench's tasks, and ran
+nothing. The attempt stopped at its go/no-go count (run 23), so none of these fixes is in the design
+or in ``doc/spec.rst``. Their cover is the count where it applies, and otherwise open, with the
+testbench run that the review named as the one that would show the case.
 
 The last column names the testbench run, the assertion or the flow check that covers each fault, and
 what it showed. A cover marked open has not been done in full.
@@ -208,3 +216,168 @@ what it showed. A cover marked open has not been done in full.
        instead made every run underflow and was not kept.
      - Testbench runs ``contention`` and ``streams``: both pass, case 2 at 69.12% busy with 864 stall
        cycles and 1,066 cycles with nothing to send in its window (run 11)
+   * - R1.1-1
+     - The budget cannot be reached as written. The burst of testbench run ``streams`` holds 16 words
+       in the receive queue of bank 0, and DR-22 needs 16 stream words a bank on transmit. As bank
+       queues with four write ports these alone take 28,600 to 34,200 cells. With the context table
+       (at least 3,024 registers), the 7-cycle response path (about 1,100), the bank registers (592)
+       and the beat slots (about 670), the top projects to 55,000 to 61,000 cells. The best case found
+       (received words held per port with one write port each, transmit queues of a derived depth,
+       narrow context reads) gives a top of 46,000 to 48,000.
+     - Serious
+     - A register count per unit at run 13's ratios decides go or no-go before RTL, with a target of
+       48,000 under the bar of 51,000. Received words are held per port with a committed position per
+       context, and queue depths are derived from their cases.
+     - Go/no-go count: 75,368 cells projected (run 23). It found the best case incomplete, because it
+       leaves out the transmit job queues, the captures and delay stages, and three stream-side
+       positions per context
+   * - R1.1-2
+     - The budget's figures disagree. 15,200 cells outside the datapath and 30,000 inside exceed the
+       45,000 given, the range of cells a register is misquoted, and the unit synthesis reads 5.4%
+       above the level's own count.
+     - Lesser
+     - One count with a ratio per unit, and the 5.4% correction stated.
+     - The go/no-go table (run 23), and run 22, which found run 13's unit figures synthesized at a 1
+       ps period
+   * - R1.1-3
+     - Two ports on one receive context lose samples under a plain one-writer scheme. In testbench run
+       ``regs``, AxC 18 arrives on ports 0 and 1 in the same cycles, so 20 of its 40 samples a frame
+       are lost. The testbench does not see the loss, but the interface does not allow it.
+     - Lesser
+     - Merge at the context as release 1.0 does, or take the lower-numbered port and count the other's
+       samples as overflows, stated in the interface.
+     - The owner rule of the fourth datapath's specification (run 23), with the gaps of DR-28 and
+       DR-29. Release 1.0 merges at the context, and testbench run ``regs`` passes on it
+   * - R1.1-4
+     - Emptying a context under one writer needs handshakes that no count held, for a transmit
+       overflow found by the stream side, an underflow found by the port side and an enable from the
+       registers, about 600 registers at 24 contexts. A transmit start kept in the scheduler that
+       handles one beat a cycle slips when four ports start carriers in the same cycle.
+     - Lesser
+     - Flush toggles and positions are owned by the side that finds the event, and counted. Start,
+       running state and underflow are owned by the port side.
+     - The count of run 23 (240 flush bits). The review found the handshake incomplete (DR-24 to
+       DR-26)
+   * - R1.1-5
+     - The depth of the transmit stream queue cannot be derived from the specification alone, because
+       ``s_axis`` may stall and its worst case has no bound.
+     - Lesser
+     - The depth and the stall level are set by the 69% of DR-22.
+     - The derivation in run 23, one beat short by the review (DR-23)
+   * - DR-23
+     - ``s_axis_tready`` falls only once the transmit beat buffer holds 11 beats, and the beats
+       accepted in that cycle and the two before it still arrive. With a bank held by port reads (up
+       to 40 cycles in a row in release 1.0) the buffer reaches 14 beats and one is overrun. The
+       specification allows 3 beats in flight, 10 + 3.
+     - Blocking
+     - 14 beats, or a stall above 9, with ``beat_space`` computed from the next count (15 beats if it
+       is registered from the current count), about 147 registers more.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench runs ``streams`` (case 2) and
+       ``workload`` would cover it
+   * - DR-24
+     - A receive beat is claimed in cycle c and a configuration flush in c + 2 resets the freed
+       position to ``base``. When the beat leaves its slot at c + 6, freed moves one beat past
+       ``base`` while the write position is at ``base``, so ``RX_FILL`` goes 4 below zero and a later
+       beat can be overwritten before it is read. The beat slots carry no epoch.
+     - Serious
+     - Each slot carries the epoch, and a stale slot is discarded without advancing the freed
+       position. The interface states whether beats claimed before a flush are still sent.
+     - Open: the attempt stopped at its go/no-go (run 23). No testbench run covers it, because none
+       enables a receive context again under traffic
+   * - DR-25
+     - A running transmit context with a region of 2 rows underflows. ``axis_tx`` acknowledges, a
+       marked beat and four more arrive, and the fifth finds no room about 8 cycles later, which
+       brings both one-bit epochs back to their old values. Releases from jobs queued before the
+       underflow are then accepted, the freed position passes the written one, and beats are accepted
+       over unread words.
+     - Serious
+     - On a flush ``xbar_tx`` clears ``job_release`` in every queued job of the AxC and marks its
+       buffered beats dead, or the context stays empty until ``xbar_tx`` reports nothing of it queued.
+     - Open: the attempt stopped at its go/no-go (run 23). No testbench run covers it, because the
+       flushes of ``regs`` case 5 are more than 100 cycles apart
+   * - DR-26
+     - After an underflow the jobs for the held samples are still queued. ``axis_tx`` resets to
+       ``base``, and the next marked beat overwrites the base row before those reads issue, so not
+       every held sample is sent before the zeros. A flush of a running context from the stream side
+       does the same.
+     - Serious
+     - The interlock of DR-25, or the context is emptied in place.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench run ``regs`` checks ``tx_dry_at``
+       in case 5, but its marked beat comes too late to reach the case
+   * - DR-27
+     - A transmit AxC is carried by two ports. Port 0 is given sample 2k behind six older jobs and
+       port 1 sample 2k + 1 with an empty job queue. Port 1 issues first and releases word k, and with
+       a full ring the stream refills the word before port 0 reads it.
+     - Serious
+     - An owner rule for transmit like the one for receive, in place of the shared order that is not
+       specified, or words released in sample order only once every earlier job has issued.
+     - Open: the attempt stopped at its go/no-go (run 23). No testbench run covers it, because the
+       transmit entries of AxC 18 are disabled in ``regs``
+   * - DR-28
+     - A carrier of 3 samples takes samples 0 to 2 of basic frame 0, and the link drops. After the
+       relink the first sample has ``xrx_frame0`` set, as the previous one had, so the context does
+       not realign. Its beats are shifted by 3 samples for a hyperframe, and 3 samples are discarded
+       uncounted at the next. The transmit start has the same hole when ``tx_frame`` goes off and on
+       within basic frame 0.
+     - Serious
+     - Clear the previous frame 0 bit when the owner port delivers nothing for two basic frames (a
+       10-bit idle counter per port), and on transmit when ``tx_frame`` falls.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench run ``relink`` drops the link
+       only outside basic frame 0, and ``reset_lane`` meets basic frame 0 about once in 256, so
+       neither covers it
+   * - DR-29
+     - A lower-numbered port that takes over a receive context keeps the old owner's pending sample.
+     - Lesser
+     - Clear the pending sample on takeover, without counting it.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench run ``regs`` carries AxC 18 on
+       two ports, but both send the same zeros, so it would not show
+   * - DR-30
+     - The beat decision of ``axis_tx`` stores any marked beat and has no rule for a disabled context
+       or for ``tdest`` at or above ``NUM_AXC``.
+     - Lesser
+     - A first rule that drops and counts a beat for a disabled context or for ``tdest`` at or above
+       ``NUM_AXC``.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench runs ``reset_core``,
+       ``contention`` and ``regs`` would cover it
+   * - DR-31
+     - A write that clears ``enable`` stops a context without emptying it, and what a disabled context
+       then does is not stated.
+     - Lesser
+     - State whether a disabled transmit context sends zeros or counts underflows, and whether the
+       committed beats of a disabled receive context are still offered.
+     - Open: the attempt stopped at its go/no-go (run 23). The context restart of testbench run
+       ``regs`` reaches it, but its port is idle there, so it would not show
+   * - DR-32
+     - A job may reuse the upper half that the port read last, and the condition for the reuse is not
+       stated.
+     - Lesser
+     - Reuse only when the port's previous job read the lower half of the same word, of the same
+       context and epoch. A reuse job sends the release.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench runs ``streams`` (case 2) and
+       ``workload`` would cover it
+   * - DR-33
+     - The specification starts a waiting transmit context at a committed marked beat, the interface
+       at a stored one. A marked beat accepted within the buffer's latency (up to about 40 cycles)
+       before the packer walks basic frame 0 starts a hyperframe late, and a marked beat accepted
+       before the underflow is acknowledged is lost with the old epoch.
+     - Lesser
+     - The two texts agree, and the bound is given.
+     - Open: the attempt stopped at its go/no-go (run 23). Testbench run ``regs``, case 5, reaches it
+       but does not exercise it
+   * - DR-34
+     - After a flush, a word of the old epoch left in the old owner's store can be written after the
+       new owner's word to the same address. ``rx_context`` sees the registered ``rx_freed`` one cycle
+       late and can count an overflow that did not happen.
+     - Lesser
+     - ``xbar_rx`` drops words of a stale epoch (24 bits of epoch), and the context is empty for the
+       cycle after the acknowledge.
+     - Open: the attempt stopped at its go/no-go (run 23). No testbench run covers it
+   * - DR-35
+     - The register count counts 264 bits for overflows where 192 are needed (8-bit saturating
+       counters), 216 for underflows where 192 are needed and 96 for the round robin of ``axis_rx``
+       where about 5 are needed. It leaves out about 51 lookup registers and the event strobes, gives
+       ``tx_context`` 34 N + 304 where its groups scale as 29 N + 424, and the specification still
+       says that the top scales with ``NUM_AXC`` in ``axc_ctx``, which the new datapath does not have.
+     - Lesser
+     - Correct the counts. The net effect is small.
+     - The go/no-go count: the review's recount of about 14,510 registers against 14,498 (run 23)

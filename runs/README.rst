@@ -243,3 +243,12 @@ holds the figures of the last recorded sign-off run.
      - not routed
      - not routed
      - 109,940 cells in the five datapath units at ``NUM_AXC`` = 24
+   * - 23
+     - f178cf0
+     - cpri_engine datapath
+     - specification and register count
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 75,368 cells projected, over the 51,000 stop
