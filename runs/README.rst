@@ -252,3 +252,12 @@ holds the figures of the last recorded sign-off run.
      - not routed
      - not routed
      - 75,368 cells projected, over the 51,000 stop
+   * - 24
+     - 2c670a2
+     - both levels and ECOs
+     - ``make signoff`` from a clean checkout
+     - top +57.4 / 0
+     - top +13.5
+     - 0
+     - 0 (36 and 292 windows)
+     - release 1.1: partition and its ECO PASS, top OPEN on size, top ECO OPEN on size
