@@ -8,7 +8,7 @@ include tools/checks.mk
 
 .PHONY: checks checks-final checks-faults check-layout check-utilization check-scan-shift check-control-x \
   check-ir-split check-flat-timing check-layout-faults check-scan-faults check-control-x-faults check-ir-faults \
-  check-flat-faults check-eco check-eco-faults
+  check-flat-faults check-eco check-eco-faults traffic check-traffic-faults
 
 CHECK_LEVELS := cpri_port cpri_engine
 CHECK_DIR := build/checks
@@ -44,7 +44,7 @@ checks: check-layout check-scan-shift check-control-x
 checks-final: check-utilization check-ir-split check-flat-timing
 
 checks-faults: check-layout-faults check-scan-faults check-control-x-faults check-ir-faults check-flat-faults \
-  check-eco-faults
+  check-eco-faults check-traffic-faults
 
 # show a check's progress and pass only on exit status 0 with its passing line
 define show_verdict
@@ -158,6 +158,55 @@ check-control-x-faults:
 	@$(call run_rtl_simulation,control_x_tb,scripts/control_x_tb.sv $(addprefix $(CHECK_DIR)/control_x_faults/rtl/,$(notdir $(VERILOG_FILES))) \
 	  $(MACRO_MODELS),$(CHECK_DIR)/control_x_faults/simulation.log); status=$$?; \
 	  $(call expect_failure,$$status,$(CHECK_DIR)/control_x_faults/simulation.log,"FAIL s_axil_awready")
+
+# Traffic monitor: an optional build of the top-level testbench with sim/traffic/traffic_monitor.sv
+# bound into the datapath, kept apart from the locked testbench, which it leaves unchanged. Each run
+# prints the depths that the datapath's queues reached, and scripts/traffic_table.py makes the
+# queue-depth table and compares it with TRAFFIC_REFERENCE (run 23's figures; empty to tabulate only).
+TRAFFIC_DIR := build/traffic
+TRAFFIC_TESTS := streams contention workload regs
+TRAFFIC_REFERENCE := sim/traffic/run23_figures.csv
+TRAFFIC_BENCH := tb/cpri_tb_pkg.sv tb/cpri_engine_tb.sv $(VERILOG_FILES) $(MACRO_MODELS) sim/traffic/traffic_monitor.sv
+traffic_table = python3 scripts/traffic_table.py $(if $(2),--reference $(2)) --out $(1)
+
+traffic: $(foreach test,$(TRAFFIC_TESTS),$(TRAFFIC_DIR)/$(test).log)
+	@$(call traffic_table,$(TRAFFIC_DIR)/queue_depths.rst,$(TRAFFIC_REFERENCE)) \
+	  $(foreach test,$(TRAFFIC_TESTS),$(test)=$(TRAFFIC_DIR)/$(test).log)
+
+$(TRAFFIC_DIR)/%.log: $(TRAFFIC_BENCH) FORCE
+	@mkdir -p $(@D)
+	@echo "[traffic] $* run with the monitor"
+	@$(call run_rtl_simulation,cpri_engine_tb,$(TRAFFIC_BENCH) +test=$* +period_ns=1,$@) \
+	  || { tail -20 $@; echo "[traffic] the simulation of $* failed"; exit 1; }
+
+# The table's check on its passing case (tests/cases/traffic: the end of each run's output, with run
+# 23's figures) and on damaged copies of it: a missing figure, a failed run, a line that does not parse,
+# the wrong run's output and a figure off the reference.
+TRAFFIC_CASES := tests/cases/traffic
+traffic_case_runs = $(foreach test,$(TRAFFIC_TESTS),$(test)=$(if $(filter $(test),$(2)),$(1)/$(test).txt,$(TRAFFIC_CASES)/$(test).txt))
+check-traffic-faults:
+	@rm -rf $(CHECK_DIR)/traffic_faults && mkdir -p $(CHECK_DIR)/traffic_faults
+	@echo "[traffic] queue-depth table, passing case and damaged copies"
+	@d=$(CHECK_DIR)/traffic_faults; \
+	  $(call traffic_table,$$d/good.rst,$(TRAFFIC_REFERENCE)) $(call traffic_case_runs,,) > $$d/good.log 2>&1; \
+	  status=$$?; tail -1 $$d/good.log; [ $$status -eq 0 ] || { cat $$d/good.log; exit 1; }
+	@d=$(CHECK_DIR)/traffic_faults; c=$(TRAFFIC_CASES); \
+	  grep -v "^TRAFFIC tx_bank_read_run_max" $$c/streams.txt > $$d/streams.txt; \
+	  sed 's/^BENCH PASS$$/BENCH FAIL: 1 errors/' $$c/regs.txt > $$d/regs.txt; \
+	  sed 's/^TRAFFIC rx_bank_write_queue_max 3$$/TRAFFIC rx_bank_write_queue_max three/' $$c/contention.txt > $$d/contention.txt; \
+	  cp $$c/streams.txt $$d/workload.txt; \
+	  for t in streams regs contention workload; do cmp -s $$c/$$t.txt $$d/$$t.txt \
+	    && { echo "the damage to $$t matches nothing in $$c/$$t.txt"; exit 1; }; done; \
+	  $(call traffic_table,$$d/bad.rst,$(TRAFFIC_REFERENCE)) \
+	    $(call traffic_case_runs,$$d,streams regs contention workload) > $$d/bad.log 2>&1; status=$$?; \
+	  $(call expect_failure,$$status,$$d/bad.log,"streams: figure tx_bank_read_run_max is missing" \
+	    "regs: the run did not end with BENCH PASS" "contention: line .* does not parse" \
+	    "workload: the log is of run streams")
+	@d=$(CHECK_DIR)/traffic_faults/changed; c=$(TRAFFIC_CASES); mkdir -p $$d; \
+	  sed 's/^TRAFFIC tx_bank_write_queue_max 14$$/TRAFFIC tx_bank_write_queue_max 13/' $$c/streams.txt > $$d/streams.txt; \
+	  ! cmp -s $$c/streams.txt $$d/streams.txt || { echo "the damage matches nothing in $$c/streams.txt"; exit 1; }; \
+	  $(call traffic_table,$$d/changed.rst,$(TRAFFIC_REFERENCE)) $(call traffic_case_runs,$$d,streams) > $$d/changed.log 2>&1; \
+	  status=$$?; $(call expect_failure,$$status,$$d/changed.log,"streams: tx_bank_write_queue_max is 13$(comma) the reference 14")
 
 # IR-drop split between the levels, from the sign-off reports
 ir_levels = $(foreach level,$(CHECK_LEVELS),$(level) $(1)/$(level)/report.json signoff/$(level).limits.toml)

@@ -38,7 +38,8 @@ function_checks() {
 
 # Bench and coverage with the locked limits on the sources, the partition placed and proved against the
 # RTL, its floorplan checked, and both levels' constraints held to the limits, the top's on the placed
-# partition's views. The own checks follow on their damaged cases.
+# partition's views. The own checks follow on their damaged cases, and the testbench with the traffic
+# monitor repeats run 23's queue depths.
 layout_checks() {
   run_step bench signoff run signoff/cpri_engine.toml $(signoff_flags bench) --only lock,design,bench,coverage
   run_step partition-lock signoff run signoff/cpri_port.toml $(signoff_flags partition-lock) --only lock,design
@@ -50,6 +51,7 @@ layout_checks() {
   run_step top-early make LEVEL=cpri_engine synth early \
     SIGNOFF_FLAGS="$(signoff_flags top-early) -D port_views=build/cpri_port/early_views"
   run_step own-check-faults make checks-faults
+  run_step traffic make traffic
 }
 
 # The mutants need nothing that the other steps build, so the two streams run side by side.
