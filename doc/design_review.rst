@@ -23,6 +23,10 @@ nothing. The attempt stopped at its go/no-go count (run 23), so none of these fi
 or in ``doc/spec.rst``. Their cover is the count where it applies, and otherwise open, with the
 testbench run that the review named as the one that would show the case.
 
+R1.2-1 and R1.2-2 are weaknesses of the top's layout that its pictures by unit and its floorplan
+settings show. They break no requirement and no limit, and release 1.2, which corrects the planned
+size and changes no RTL, constraint or layout, leaves them open for a later area and power release.
+
 The last column names the testbench run, the assertion or the flow check that covers each fault, and
 what it showed. A cover marked open has not been done in full.
 
@@ -381,3 +385,23 @@ what it showed. A cover marked open has not been done in full.
      - Lesser
      - Correct the counts. The net effect is small.
      - The go/no-go count: the review's recount of about 14,510 registers against 14,498 (run 23)
+   * - R1.2-1
+     - The receive crossbar's write queues, which all four ports write, are placed at the west end of
+       the top's lower band, beside banks rx0 and tx0 and away from banks 1 to 3 (the top's picture by
+       unit, ``make LEVEL=cpri_engine image-units``, run 24). Their data runs across most of the die's
+       width to banks rx1 to rx3, which costs wire, repair buffers and power. Timing is met (+57.4 ps
+       at SS, run 21).
+     - Lesser
+     - Keep each bank's write queue beside its bank, for example by a placement region or a split of
+       the queues by bank, and rebuild and sign off the top.
+     - Open, for a later area and power release; release 1.2 changes no layout
+   * - R1.2-2
+     - The top's lower band is sized for its logic to fill 40% of it (``BAND_UTILIZATION`` = 40, set in
+       run 06 after the crossbar's cells crowded the horizontal tracks under the partitions at 45%),
+       so about three fifths of the band's free area stays empty. The top's outline, 142,345 um2,
+       follows from it, and the spread of its logic lengthens wires and the clock tree.
+     - Lesser
+     - Size the band again from the congestion map at a higher fill, together with R1.2-1, or with a
+       smaller datapath, and rebuild and sign off the top.
+     - Open, for a later area and power release; the outline is now a locked goal (at most 142,400
+       um2), which a smaller band meets

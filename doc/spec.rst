@@ -35,12 +35,12 @@ and one every 2.7 cycles at line rate.
 Levels and units
 ----------------
 
-===============  ==========================  =================  ====================
-Level            Instances                   Cells (plan)       SRAMs
-===============  ==========================  =================  ====================
-``cpri_port``    ``u_port0`` to ``u_port3``  22,000 each        3 ``fakeram_256x64``, 2 ``fakeram7_64x28``
-``cpri_engine``  top                         17,000 of its own  8 ``fakeram_256x64``
-===============  ==========================  =================  ====================
+===============  ==========================  ======================================  ====================
+Level            Instances                   Cells (plan, see "Planned size")        SRAMs
+===============  ==========================  ======================================  ====================
+``cpri_port``    ``u_port0`` to ``u_port3``  22,000 each                             3 ``fakeram_256x64``, 2 ``fakeram7_64x28``
+``cpri_engine``  top                         about 120,000 of its own, synthesized   8 ``fakeram_256x64``
+===============  ==========================  ======================================  ====================
 
 .. table:: Units of the partition
 
@@ -86,6 +86,53 @@ served grow with ``NUM_AXC``, while the line rate and the bank traffic at full l
 This build sets ``NUM_AXC`` to 24, the lowest accepted value. The first synthesis (run 01 in
 ``runs/``) gave each partition about 34,000 placed cells, so the four partitions alone pass the
 105,000 placed cells planned for the whole engine, and the smallest top comes nearest that total.
+
+Planned size
+------------
+
+The requirements' first estimate was 105,000 placed cells for the whole engine: 22,000 a partition
+and 17,000 for the top's own logic. The function does not fit that estimate, and the plan is corrected
+to the design as measured. The design is neither padded nor cut to meet a size figure.
+
+.. list-table:: Planned size by level, against the measured design
+   :header-rows: 1
+
+   * - Level
+     - Planned size
+     - Measured
+     - Runs
+   * - ``cpri_port``
+     - 22,000 (unchanged)
+     - 32,393 synthesized and 37,305 placed cells a copy, under the ceiling of 44,000
+     - 21
+   * - ``cpri_engine``
+     - about 120,000 synthesized cells at ``NUM_AXC`` = 24; ceiling 240,000
+     - 119,365 synthesized by sign-off's count, 183,979 placed with the partitions and banks counted
+       as one cell each; 161,889 synthesized at ``NUM_AXC`` = 48
+     - 21, 13
+   * - Whole design
+     - about 333,000 placed cells and 28 SRAMs
+     - 4 x 37,305 + 183,979 = 333,199 placed cells
+     - 21
+
+The top's first estimate of 17,000 did not hold the storage and context state that the top-level
+testbench needs. The AxC context table is read and updated by the four ports in each direction every
+cycle, beside the receive and transmit queues that keep full load flowing through the banks. Four
+datapaths were tried against the estimate:
+
+- Two smaller datapaths, of about 57,000 and 53,000 cells, failed the top-level testbench (run 02).
+- A third, specified from the frame position, did not carry full load or every carrier that the
+  requirements accept, and was stopped at review before RTL at 36,200 to 41,900 cells (run 13).
+- A fourth, with one writer for each context field and received words held per port, was counted
+  register by register before RTL and projected 75,368 cells; it was stopped at its go/no-go (runs 22
+  and 23). The cheapest structure that its review found still holds about 12,200 registers and counts
+  about 49,000 cells: the storage that the testbench needs comes to about 8,300 bits even after the
+  review's cuts, and the datapath takes about 4.15 cells a register.
+
+The top therefore keeps release 1.0's datapath, measured at 119,365 synthesized cells (run 21). Its
+locked ceiling is 240,000 cells, twice the planned size. Recovering area toward the fourth datapath's
+66,000 to 75,000 cells is left to a later area and power release (``doc/design_review.rst``, R1.2-1
+and R1.2-2).
 
 Clocks and resets
 -----------------
@@ -303,8 +350,15 @@ about 2,400 shorts and spacing faults. The crossbar logic sits between the bank 
 pins, with each bank's address and data registers beside its pin edge. Because every
 context is striped over all four banks of its direction, each port reaches every bank and the crossbar
 spans the whole width. The stream, C&M, frame pulse, AXI4-Lite, scan and ``core_clk`` pins are on the
-south edge. The top routes on M1 to M7. The die is about 390 x 210 um as a plan value and is re-derived
-together with the partition outline.
+south edge. The top routes on M1 to M7. The die was about 390 x 210 um as a plan value and was
+re-derived together with the partition outline (run 19): it closed at 465.3 x 305.9 um, 142,345 um2
+(run 21). That outline is now a locked goal of the top, ``die_area_um2`` at most 142,400, which its
+ECO configuration includes as well, so that a later release cannot grow the die unseen.
+
+Two weaknesses of this floorplan are open for a later area and power release (R1.2-1 and R1.2-2 in
+``doc/design_review.rst``): the receive crossbar's write queues, which every port writes, are placed
+at the west end of the lower band beside banks rx0 and tx0, away from banks 1 to 3 (the picture below),
+and the lower band's logic sits at about 40% utilization (``BAND_UTILIZATION``).
 
 .. figure:: images/cpri_engine_units.png
    :width: 540
