@@ -6,7 +6,7 @@ jobs=4
 # The mutants set the wall time, so they take eight threads beside the other stream's four, which
 # leaves three of a 15-core machine free. CI_MUTANT_JOBS sets another count.
 mutant_jobs=${CI_MUTANT_JOBS:-8}
-steps=10
+steps=11
 mkdir -p "$out"
 rm -f "$out/results"
 touch "$out/results"
