@@ -261,3 +261,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (36 and 292 windows)
      - release 1.1: partition and its ECO PASS, top OPEN on size, top ECO OPEN on size
+   * - 25
+     - cd88fd4
+     - both levels and ECOs
+     - whole recorded sign-off runs of the top and its ECO
+     - top +57.4 / 0
+     - top +13.5
+     - 0
+     - 0 (36 and 292 windows)
+     - whole runs: all four SIGNOFF PASS, top and top ECO recorded with the same figures
