@@ -135,11 +135,12 @@ Ports
 Line format
 -----------
 
-A lane carries one 66-bit block per lane clock cycle. Bits [1:0] are the sync header and bits [65:2]
-the payload, payload bit i in block bit i+2. A header of ``2'b01`` marks a data block and ``2'b10`` a
-control block. The payload is scrambled by the self-synchronizing scrambler x^58 + x^39 + 1 of IEEE
-802.3 clause 49, payload bit 0 first; headers are not scrambled. Every scrambler and descrambler state
-is all ones after its reset.
+A lane carries one 66-bit block per lane clock cycle. Bits [1:0] are the sync header and bits [65:2] the
+payload, payload bit i in block bit i+2; bit 0 is sent first and received first. As in IEEE 802.3 clause
+49, the header is 01 for a data block and 10 for a control block in the order of transmission, so a data
+block carries bits [1:0] = ``2'b10`` and a control block ``2'b01``. The payload is scrambled by the
+self-synchronizing scrambler x^58 + x^39 + 1 of IEEE 802.3 clause 49, payload bit 0 first; headers are
+not scrambled. Every scrambler and descrambler state is all ones after its reset.
 
 A basic frame is 96 blocks. Blocks 0 to 5 are the control word and blocks 6 to 95 carry 5,760 payload
 bits, payload bit k in bit k mod 64 of block 6 + k/64. A hyperframe is 256 basic frames, numbered X = 0

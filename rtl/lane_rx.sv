@@ -139,7 +139,7 @@ module lane_rx (
   end
 
   assign output_payload = prbs_mode ? payload : descrambled;
-  assign frame_start = ~prbs_mode & locked & (header == 2'b10) & (descrambled[7:0] == TYPE_HFS);
+  assign frame_start = ~prbs_mode & locked & (header == 2'b01) & (descrambled[7:0] == TYPE_HFS);
 
   // Register the outputs
   always_ff @(posedge lane_clk) begin
@@ -155,7 +155,7 @@ module lane_rx (
     end else begin
       descrambler   <= payload[63:6];
       blk_valid     <= locked & rx_lock;
-      blk_data      <= {~header_valid, header == 2'b10, output_payload};
+      blk_data      <= {~header_valid, header == 2'b01, output_payload};
       hfs_seen      <= frame_start & rx_lock;
       hfs_hfn       <= descrambled[23:16];
       hfs_bfn       <= descrambled[35:24];

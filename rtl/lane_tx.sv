@@ -27,8 +27,8 @@ module lane_tx (
   localparam logic [7:0] TYPE_HFS = 8'h78;
   localparam logic [7:0] TYPE_BFS = 8'h4B;
   localparam logic [7:0] TYPE_IDLE = 8'h1E;
-  localparam logic [1:0] HEADER_DATA = 2'b01;
-  localparam logic [1:0] HEADER_CONTROL = 2'b10;
+  localparam logic [1:0] HEADER_DATA = 2'b10;
+  localparam logic [1:0] HEADER_CONTROL = 2'b01;
   localparam logic [4:0] START_LEVEL = 5'd8;
 
   logic [1:0]  state;
