@@ -24,8 +24,8 @@ or in ``doc/spec.rst``. Their cover is the count where it applies, and otherwise
 testbench run that the review named as the one that would show the case.
 
 R1.2-1 and R1.2-2 are weaknesses of the top's layout that its pictures by unit and its floorplan
-settings show. They break no requirement and no limit, and release 1.2, which corrects the planned
-size and changes no RTL, constraint or layout, leaves them open for a later area and power release.
+settings show. They break no requirement and no limit, and are open for a later area and power
+release.
 
 The last column names the testbench run, the assertion or the flow check that covers each fault, and
 what it showed. A cover marked open has not been done in full.
@@ -394,7 +394,7 @@ what it showed. A cover marked open has not been done in full.
      - Lesser
      - Keep each bank's write queue beside its bank, for example by a placement region or a split of
        the queues by bank, and rebuild and sign off the top.
-     - Open, for a later area and power release; release 1.2 changes no layout
+     - Open, for a later area and power release; the layouts keep release 1.0's floorplan
    * - R1.2-2
      - The top's lower band is sized for its logic to fill 40% of it (``BAND_UTILIZATION`` = 40, set in
        run 06 after the crossbar's cells crowded the horizontal tracks under the partitions at 45%),

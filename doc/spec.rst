@@ -39,7 +39,7 @@ Levels and units
 Level            Instances                   Cells (plan, see "Planned size")        SRAMs
 ===============  ==========================  ======================================  ====================
 ``cpri_port``    ``u_port0`` to ``u_port3``  22,000 each                             3 ``fakeram_256x64``, 2 ``fakeram7_64x28``
-``cpri_engine``  top                         about 120,000 of its own, synthesized   8 ``fakeram_256x64``
+``cpri_engine``  top                         17,000 of its own                       8 ``fakeram_256x64``
 ===============  ==========================  ======================================  ====================
 
 .. table:: Units of the partition
@@ -90,9 +90,14 @@ This build sets ``NUM_AXC`` to 24, the lowest accepted value. The first synthesi
 Planned size
 ------------
 
-The requirements' first estimate was 105,000 placed cells for the whole engine: 22,000 a partition
-and 17,000 for the top's own logic. The function does not fit that estimate, and the plan is corrected
-to the design as measured. The design is neither padded nor cut to meet a size figure.
+The requirements plan about 105,000 placed cells for the whole engine: about 22,000 a partition and
+about 17,000 for the top's own logic. The locked limits set 44,000 cells for a partition and 34,000 for
+the top, and sign-off's size check allows 1.5 times that setting in synthesized cells, so the top's bar
+is 51,000.
+
+The top misses its planned size, and so the engine as a whole misses the requirements' size. The top
+and its kit-update ECO fail sign-off's size check and are not signed off (SIGNOFF OPEN on size, both
+listed in ``signoff/pending``). The partition meets its bar.
 
 .. list-table:: Planned size by level, against the measured design
    :header-rows: 1
@@ -102,23 +107,23 @@ to the design as measured. The design is neither padded nor cut to meet a size f
      - Measured
      - Runs
    * - ``cpri_port``
-     - 22,000 (unchanged)
-     - 32,393 synthesized and 37,305 placed cells a copy, under the ceiling of 44,000
+     - about 22,000 placed cells; bar 66,000 synthesized
+     - 32,393 synthesized and 37,305 placed cells a copy
      - 21
    * - ``cpri_engine``
-     - about 120,000 synthesized cells at ``NUM_AXC`` = 24; ceiling 240,000
-     - 119,365 synthesized by sign-off's count, 183,979 placed with the partitions and banks counted
-       as one cell each; 161,889 synthesized at ``NUM_AXC`` = 48
+     - about 17,000 placed cells of its own; locked setting 34,000, bar 51,000 synthesized
+     - 119,365 synthesized by sign-off's count (2.3 times the bar), 183,979 placed with the partitions
+       and banks counted as one cell each; 161,889 synthesized at ``NUM_AXC`` = 48
      - 21, 13
    * - Whole design
-     - about 333,000 placed cells and 28 SRAMs
+     - about 105,000 placed cells and 28 SRAMs
      - 4 x 37,305 + 183,979 = 333,199 placed cells
      - 21
 
-The top's first estimate of 17,000 did not hold the storage and context state that the top-level
-testbench needs. The AxC context table is read and updated by the four ports in each direction every
-cycle, beside the receive and transmit queues that keep full load flowing through the banks. Four
-datapaths were tried against the estimate:
+The top's cells hold the storage and context state that the function needs. The AxC context table
+is read and updated by the four ports in each direction every cycle, beside the receive and transmit
+queues that keep full load flowing through the banks. Four datapaths were tried against the planned
+size:
 
 - Two smaller datapaths, of about 57,000 and 53,000 cells, failed the top-level testbench (run 02).
 - A third, specified from the frame position, did not carry full load or every carrier that the
@@ -129,10 +134,9 @@ datapaths were tried against the estimate:
   about 49,000 cells: the storage that the testbench needs comes to about 8,300 bits even after the
   review's cuts, and the datapath takes about 4.15 cells a register.
 
-The top therefore keeps release 1.0's datapath, measured at 119,365 synthesized cells (run 21). Its
-locked ceiling is 240,000 cells, twice the planned size. Recovering area toward the fourth datapath's
-66,000 to 75,000 cells is left to a later area and power release (``doc/design_review.rst``, R1.2-1
-and R1.2-2).
+The top therefore keeps release 1.0's datapath. Recovering area toward the fourth datapath's 66,000
+to 75,000 cells is open (``doc/design_review.rst``, R1.2-1 and R1.2-2), and would still leave the top
+over its bar.
 
 Clocks and resets
 -----------------
