@@ -202,16 +202,17 @@ then sets the position to block 0 of basic frame 0 of HFN 0, with BFN taken from
 first block strobe comes 3 cycles after the core clock edge that samples the rising edge.
 
 Transmit: a port in FRAME_TX queues the block of position P of the hyperframe when the timer is at
-position P - ``TX_ADVANCE`` (blocks, modulo the hyperframe). Its first frame block is block 0 of the
-next basic frame after ``tx_frame`` is set.
+position P - ``TX_ADVANCE`` (blocks, modulo the hyperframe). A frame start block carries the HFN and
+BFN of the timer position plus ``TX_ADVANCE``, a later hyperframe for an advance of 24,576 or more. Its
+first frame block is block 0 of the next basic frame after ``tx_frame`` is set.
 
 Receive: each received block is labelled with its position in the far end's hyperframe and written to
 the receive alignment buffer, and the word of position Q is read when the timer is at position Q +
 ``RX_ALIGN_DELAY``. Reading starts at a hyperframe start. Once the port is in FRAME_SYNC and a block 0
 of basic frame 0 has arrived, the first word read is the next block 0 of basic frame 0 of the read
-position, and reading stops when the port leaves FRAME_SYNC. The hyperframe start that completes the
-synchronization arrives before FRAME_SYNC and is not written, so reading begins one hyperframe after
-synchronization at the earliest. ``RX_ALIGN_DELAY`` must be under 512 blocks. A word read before it was written, or
+position, and reading stops when the port leaves FRAME_SYNC. A hyperframe start that completes the
+synchronization is written too, so reading can begin with it. ``RX_ALIGN_DELAY`` must be under 512
+blocks, and a new value applies from the next word read. A word read before it was written, or
 after 512 newer words overwrote it, raises the alignment error and is read as zeros. The receive
 latency beyond the programmed delay is therefore the same on every port and after every relink, which
 ``RX_ALIGN_POS`` makes visible.
@@ -248,14 +249,15 @@ place of its characters.
    * - WAIT_FOR_FRAME_SYNC_T
      - 2
      - to FRAME_SYNC after ``FRAME_SYNC_T`` further frame start blocks, each 96 blocks after the last
-       with the expected X, HFN and BFN; back to WAIT_FOR_HFS on one that is missing or wrong
+       with the expected X, HFN and BFN and the type of that X; back to WAIT_FOR_HFS on one that is
+       missing or wrong
    * - FRAME_SYNC
      - 3
      - to UNSYNC after ``K_MG`` consecutive frame starts missing or wrong
 
-Every state goes to UNSYNC when block lock is lost or ``serdes<p>_rx_lock`` falls. Block lock is the
-lock of IEEE 802.3 clause 49: 64 consecutive valid headers to lock, 16 invalid in 64 to slip one bit.
-Samples and control words are taken from the link only in FRAME_SYNC.
+Every state goes to UNSYNC when block lock is lost or, outside loopback, ``serdes<p>_rx_lock`` falls.
+Block lock is the lock of IEEE 802.3 clause 49: 64 consecutive valid headers to lock, 16 invalid in 64
+to slip one bit. Samples and control words are taken from the link only in FRAME_SYNC.
 
 Transmit state machine
 ----------------------
@@ -283,18 +285,20 @@ Streams
 
 Each AxC has a transmit and a receive context, each a ring of samples in its bank region. A context
 holds its samples as 64-bit words of two samples (the earlier in bits [31:0]). Word w of the ring lies
-in bank w mod 4 at row ``base`` + (w / 4) mod ``size``, so a region of ``size`` rows holds 8 ``size``
-samples.
+in bank w mod 4 at row ``base`` + (w / 4) mod ``size``, counted modulo 256, so a region of ``size`` rows
+holds 8 ``size`` samples and may wrap past row 255.
 
 Transmit: a beat on ``s_axis`` appends four samples to the context of ``tdest``. A beat for a disabled
 context, for ``tdest`` at or above ``NUM_AXC``, or for a context without room for four samples is
-accepted, dropped and counted in ``DROP_COUNT``, so it never stalls the stream. Each basic frame takes
-the context's next samples for its containers, in order.
+accepted, dropped and counted in ``DROP_COUNT``, so it never stalls the stream. ``s_axis_tready`` can
+be low, however, while the stream write queue of a transmit bank is above its level, because port reads
+of the banks go first. Each basic frame takes the context's next samples for its containers, in order.
 
 A transmit context is either waiting or running, and its samples are placed in the hyperframe by the
 mark on ``s_axis_tuser``. You set the mark on the beat whose first sample is the AxC's first sample of
 basic frame 0, so the mark comes every 64 n beats for an AxC with n samples a basic frame. Enabling a
-context empties it and makes it wait.
+context empties it and makes it wait. A context disabled while it runs gives zeros for its containers
+without counting an underflow, and ``TX_FILL`` keeps its samples until it is enabled again.
 
 - A waiting context drops every beat without the mark, and counts it in ``DROP_COUNT``. A marked beat
   is stored, together with the beats after it.
@@ -334,13 +338,19 @@ basic frame in FRAME_TX, two at most a frame. ``cm_tx_ready`` is registered: it 
 other cycle, and only if the queue of the port on ``cm_tx_port`` in the cycle before has room. A word
 for a full queue therefore waits on the interface, with ``cm_tx_valid``, ``cm_tx_data`` and
 ``cm_tx_port`` held as AXI4-Stream requires, until that queue sends a word, and words for the other
-ports wait behind it. After ``cm_tx_port`` changes while ``cm_tx_valid`` is low, ``cm_tx_ready`` may stay
-low for one cycle. Received C&M words with valid set are offered on ``cm_rx`` in order of arrival
+ports wait behind it. A word offered in the cycle in which ``cm_tx_port`` changes can, however, be taken
+for a full queue, because ``cm_tx_ready`` follows the port of the cycle before. It is then held inside
+until that queue has room, ``cm_tx_ready`` stays low, and the words behind it wait. After
+``cm_tx_port`` changes while ``cm_tx_valid`` is low, ``cm_tx_ready`` may stay low for one cycle.
+Received C&M words with valid set are offered on ``cm_rx`` in order of arrival
 for each port, and ports are served round robin. A received word that finds the port's receive queue
-(four words) full is dropped and sets ``ENGINE_STATUS`` bit 3.
+full is dropped and sets ``ENGINE_STATUS`` bit 3. The queue holds four words, the one offered on
+``cm_rx`` included.
 
 Vendor words go through registers in the same way: a write to ``VENDOR_TX[p]`` queues a word for
-block 3 of a later frame, and a read of ``VENDOR_RX[p]`` pops the oldest received one.
+block 3 of a later frame, and a read of ``VENDOR_RX[p]`` pops the oldest received one. Received vendor
+words queue four deep for each port, and one that finds the queue full is dropped and sets
+``ENGINE_STATUS`` bit 4.
 
 Resets
 ------
@@ -367,7 +377,7 @@ Resets
        ports keep running. When the reset ends the transmit state follows ``PORT_CTRL`` again: IDLE,
        then FRAME_TX from the next basic frame start.
 
-Each reset is asserted asynchronously: no handshake completes on the clock edge at or after the
+Each reset is asserted asynchronously: no handshake completes on an edge one cycle or more after the
 assertion, because every boundary ready and outgoing valid is gated by the reset itself. Release
 takes effect two to three edges of the domain's clock later; a request in the first cycle after that
 is served normally.
@@ -377,9 +387,10 @@ Registers
 
 The AXI4-Lite slave serves one transaction at a time. A write needs both address and data; they may
 come in either order. ``wstrb`` other than 4'b1111 leaves the register unchanged and answers SLVERR
-(2'b10). An address that no register uses reads 0 and answers DECERR (2'b11). Reads and writes that are
-both waiting are served alternately, a read first after reset. Addresses are byte addresses of 32-bit
-registers.
+(2'b10) at any address, used or not. An address that no register uses reads 0 and answers DECERR
+(2'b11). A write to a read-only register is ignored and a read of ``VENDOR_TX`` returns 0, both answered
+OKAY. Reads and writes that are both waiting are served alternately, a read first after reset. Addresses
+are byte addresses of 32-bit registers, and address bits [1:0] are ignored.
 
 Where software and hardware change a register in the same core cycle, a hardware set of a status bit
 wins over a write of 1 that clears it, and a counter cleared by a write in the cycle of an event reads
@@ -457,11 +468,12 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
    * - 0x1008 + 16a
      - ``RX_FILL[a]``
      - RO
-     - [15:0] samples held; [23:16] overflows, saturating at 255
+     - [15:0] samples held; [23:16] overflows, saturating at 255 and cleared only by a core reset
    * - 0x100C + 16a
      - ``TX_FILL[a]``
      - RO
-     - [15:0] samples held; [23:16] underflows, saturating at 255; [24] running
+     - [15:0] samples held; [23:16] underflows, saturating at 255 and cleared only by a core reset;
+       [24] running
 
 .. list-table:: Port registers, at 0x4000 + 0x1000 p plus the offset
    :header-rows: 1
@@ -478,7 +490,7 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
      - ``PORT_STATUS``
      - RO
      - [1:0] receive state; [3:2] transmit state; [4] block lock; [5] ``serdes<p>_rx_lock``; [12:6] bit
-       slip
+       slip, the bit offset (0 to 65) at which block lock settled
    * - 0x008
      - ``PORT_IRQ_STATUS``
      - W1C
@@ -492,7 +504,8 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
    * - 0x010
      - ``SYNC_CFG``
      - RW
-     - [7:0] ``SYNC_T`` (reset 16); [11:8] ``FRAME_SYNC_T`` (reset 2); [15:12] ``K_MG`` (reset 3)
+     - [7:0] ``SYNC_T`` (reset 16); [11:8] ``FRAME_SYNC_T`` (reset 2); [15:12] ``K_MG`` (reset 3); each
+       must be at least 1
    * - 0x014
      - ``RX_ALIGN_DELAY``
      - RW
@@ -525,14 +538,19 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
 
 A map entry written while its frame is being walked takes effect in that frame or the next, which of
 the two is not specified. An interrupt bit is set on every event, ``irq`` is high while any enabled bit
-is set, and it falls within 8 ``axil_clk`` cycles after the last one is cleared.
+is set, and it falls within 8 ``axil_clk`` cycles after the last one is cleared. The FIFO error bit is set
+when a block is lost between core and lane, because the receive or transmit FIFO was full or the transmit
+FIFO was empty in FRAME_TX without ``prbs``, as at a lane reset during traffic.
 
 Loopback and test pattern
 -------------------------
 
 Loopback and PRBS follow the self-test of "Design and Implementation of the PCI Express Physical
-Layer" (loopback and test-pattern chapters). With ``loopback`` set, the receiver takes the port's own
-transmitted blocks, one lane cycle later, in place of ``serdes<p>_rx_block``, and the transmitter still
-drives the pins. With ``prbs`` set, the transmitter sends data blocks whose payload is PRBS31 (x^31 +
-x^28 + 1), unscrambled, and the receiver compares the received payload with its own PRBS31, seeded from
-the first locked block, counting each differing bit in ``PRBS_ERRORS``.
+Layer" (loopback and test-pattern chapters). With ``loopback`` set, the receiver takes each block at the
+lane edge at which ``serdes<p>_tx_block`` presents it, as a loop of no delay would, in place of
+``serdes<p>_rx_block``, and ignores ``serdes<p>_rx_lock``. The transmitter still drives the pins. D is
+then 0, so RTD reads floor(φ / 4). With ``prbs`` set, the transmitter sends data blocks whose payload is
+PRBS31 (x^31 + x^28 + 1), unscrambled, in IDLE and FRAME_TX, and still drives zeros in OFF. The receiver
+compares the received payload with its own PRBS31, counting each differing bit in ``PRBS_ERRORS``. The
+checker seeds itself from the first block that arrives with block lock after ``prbs`` is set, so the far
+end's pattern must arrive by then. Otherwise you reset the lane once both ends send the pattern.

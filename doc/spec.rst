@@ -157,8 +157,8 @@ Each domain has its own active-low reset (``core_rst_n``, ``axil_rst_n``, ``lane
 asserted asynchronously and released through ``reset_sync`` on the second edge of its clock. Every
 other register uses the synchronized reset synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. Every boundary ready and outgoing valid is gated, after its boundary register, by
-the asynchronously asserting reset of its domain, so that no handshake completes on the edge after
-the assertion.
+the asynchronously asserting reset of its domain, so that no handshake completes on an edge one cycle
+or more after the assertion.
 
 =================  ========================
 Reset alone        Effect inside the engine
