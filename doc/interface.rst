@@ -204,7 +204,13 @@ first block strobe comes 3 cycles after the core clock edge that samples the ris
 Transmit: a port in FRAME_TX queues the block of position P of the hyperframe when the timer is at
 position P - ``TX_ADVANCE`` (blocks, modulo the hyperframe). A frame start block carries the HFN and
 BFN of the timer position plus ``TX_ADVANCE``, a later hyperframe for an advance of 24,576 or more. Its
-first frame block is block 0 of the next basic frame after ``tx_frame`` is set.
+first frame block is block 0 of the next basic frame after ``tx_frame`` is set. The samples of a basic
+frame are prepared one basic frame ahead, so that first frame carries zeros in place of samples.
+
+The transmit position jumps when the timer starts again (a new ``frame_pulse``, or the enable set
+after a stop) or a new ``TX_ADVANCE`` takes effect. A port with ``tx_frame`` set ends the frame in
+progress at the jump and queues again from block 0 of the next basic frame, which also carries zeros
+in place of samples.
 
 Receive: each received block is labelled with its position in the far end's hyperframe and written to
 the receive alignment buffer, and the word of position Q is read when the timer is at position Q +

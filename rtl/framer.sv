@@ -35,6 +35,9 @@ module framer (
   logic        built_next;
   logic        frame_checked;
   logic [6:0]  cur_block;
+  logic [6:0]  expect_block;
+  logic [7:0]  expect_bf;
+  logic        position_jump;
   logic [3:0]  base_row;
 
   logic        f1_valid;
@@ -57,22 +60,43 @@ module framer (
   logic        vendor_send;
   logic        fill_window;
 
-  // Send from the first frame start with tx_frame set until it clears
-  assign sending  = tx_frame && ((tmr_block == 7'd0) || active);
+  // Find a strobe that does not follow the last one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_block <= 7'd0;
+      expect_bf    <= 8'd0;
+    end else if (tmr_strobe) begin
+      expect_block <= (tmr_block == 7'd95) ? 7'd0 : tmr_block + 7'd1;
+      expect_bf    <= (tmr_block == 7'd95) ? tmr_bf + 8'd1 : tmr_bf;
+    end
+  end
+
+  assign position_jump = (tmr_block != expect_block) || (tmr_bf != expect_bf);
+
+  // Send from the first frame start with tx_frame set until it clears or the position jumps
+  assign sending  = tx_frame && ((tmr_block == 7'd0) || (active && !position_jump));
   assign base_row = tmr_bf[3:0] + {tmr_bf[2:0], 1'b0};
 
+  // Read a frame as built only if the packer walked it in this run of tx_frame, with no jump of the
+  // position since. The buffer tags a word with bit 8 of its position alone, so a frame that was never
+  // walked can hit words left 16 frames earlier.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active        <= 1'b0;
       built_next    <= 1'b0;
       frame_checked <= 1'b0;
       cur_block     <= 7'd0;
-    end else if (tmr_strobe) begin
-      active    <= sending;
-      cur_block <= tmr_block;
-      if (tmr_block == 7'd0) begin
+    end else begin
+      if (tmr_strobe) begin
+        active    <= sending;
+        cur_block <= tmr_block;
+      end
+      if (tmr_strobe && (tmr_block == 7'd0)) begin
         built_next    <= tx_frame;
-        frame_checked <= built_next;
+        frame_checked <= built_next && !position_jump;
+      end else if (!tx_frame || (tmr_strobe && position_jump)) begin
+        built_next    <= 1'b0;
+        frame_checked <= 1'b0;
       end
     end
   end
