@@ -168,8 +168,8 @@ to 255. A radio frame is 150 hyperframes, numbered HFN = 0 to 149, and radio fra
      - 0
 
 An idle block is a control block with type 0x1E and every other payload bit 0. A lane sends idle
-blocks when its transmit state is IDLE, and in FRAME_TX whenever no frame block is ready. A lane in
-transmit state OFF drives ``serdes<p>_tx_block`` to all zeros.
+blocks when its transmit state is IDLE, and in FRAME_TX while it waits for a frame start (see the
+transmit state machine). A lane in transmit state OFF drives ``serdes<p>_tx_block`` to all zeros.
 
 Containers
 ----------
@@ -199,7 +199,9 @@ The frame timer counts the radio frame in core cycles. A block strobe is asserte
 that adds 1,152 every cycle passes 3,125, so that 96 strobes take 3125/12 cycles, exactly one basic
 frame. The timer starts when ``TIMER_CTRL.enable`` is 1 and ``frame_pulse`` rises. Each rising edge
 then sets the position to block 0 of basic frame 0 of HFN 0, with BFN taken from ``TIMER_BFN``. The
-first block strobe comes 3 cycles after the core clock edge that samples the rising edge.
+first block strobe comes 3 cycles after the core clock edge that samples the rising edge. Clearing
+``TIMER_CTRL.enable`` stops the timer: its strobes stop and ``TIMER_CTRL.running`` reads 0 until the
+enable is set again and ``frame_pulse`` rises.
 
 Transmit: a port in FRAME_TX queues the block of position P of the hyperframe when the timer is at
 position P - ``TX_ADVANCE`` (blocks, modulo the hyperframe). A frame start block carries the HFN and
@@ -210,7 +212,9 @@ frame are prepared one basic frame ahead, so that first frame carries zeros in p
 The transmit position jumps when the timer starts again (a new ``frame_pulse``, or the enable set
 after a stop) or a new ``TX_ADVANCE`` takes effect. A port with ``tx_frame`` set ends the frame in
 progress at the jump and queues again from block 0 of the next basic frame, which also carries zeros
-in place of samples.
+in place of samples. While the timer is stopped, nothing is queued. A port in FRAME_TX then sends the
+blocks already queued, followed by idle blocks, and resumes as described under the transmit state
+machine.
 
 Receive: each received block is labelled with its position in the far end's hyperframe and written to
 the receive alignment buffer, and the word of position Q is read when the timer is at position Q +
@@ -283,6 +287,13 @@ Transmit state machine
    * - FRAME_TX
      - 2
      - Sends frames. To IDLE when ``tx_frame`` is 0, to OFF when ``tx_on`` is 0
+
+When the block FIFO between core and lane runs dry in FRAME_TX, for example while the timer is
+stopped, the lane sends idle blocks and raises the FIFO error (``PORT_IRQ_STATUS[7]``) once. It then
+waits, still in FRAME_TX, for a frame start as it does in IDLE: blocks that are not a frame start are
+dropped, and it resumes with a frame start at the head of the FIFO and at least 8 blocks in it. The
+latency from the timer to the pins is therefore the same after every resume. The wait raises no
+further FIFO error and no transmit state change.
 
 ``TX_ADVANCE`` and ``RX_ALIGN_DELAY`` writes are ignored while the port is in FRAME_TX.
 

@@ -24,6 +24,7 @@ module lane_tx (
   localparam logic [1:0] STATE_OFF = 2'd0;
   localparam logic [1:0] STATE_IDLE = 2'd1;
   localparam logic [1:0] STATE_FRAME_TX = 2'd2;
+  localparam logic [1:0] STATE_FRAME_WAIT = 2'd3;
   localparam logic [7:0] TYPE_HFS = 8'h78;
   localparam logic [7:0] TYPE_BFS = 8'h4B;
   localparam logic [7:0] TYPE_IDLE = 8'h1E;
@@ -56,7 +57,7 @@ module lane_tx (
   always_comb begin
     next_state = state;
     if (!core_rst_sync_n) begin
-      if (state == STATE_FRAME_TX) begin
+      if (state[1]) begin
         next_state = STATE_IDLE;
       end
     end else begin
@@ -78,10 +79,20 @@ module lane_tx (
             next_state = STATE_OFF;
           end else if (!tx_frame) begin
             next_state = STATE_IDLE;
+          end else if (!fifo_valid) begin
+            next_state = STATE_FRAME_WAIT;
           end
         end
-        default: begin
-          next_state = STATE_OFF;
+
+        // Start again as from IDLE after running dry, so the latency stays that of the first start
+        STATE_FRAME_WAIT: begin
+          if (!tx_on) begin
+            next_state = STATE_OFF;
+          end else if (!tx_frame) begin
+            next_state = STATE_IDLE;
+          end else if (head_frame_start & (fifo_level >= START_LEVEL)) begin
+            next_state = STATE_FRAME_TX;
+          end
         end
       endcase
     end
@@ -110,7 +121,7 @@ module lane_tx (
       select_off      <= (next_state == STATE_OFF);
       select_scramble <= ~send_prbs;
       select_hfs      <= send_fifo & ~send_prbs & head_hfs;
-      underrun        <= (next_state == STATE_FRAME_TX) & ~fifo_valid & ~prbs_mode;
+      underrun        <= (state == STATE_FRAME_TX) & (next_state == STATE_FRAME_WAIT) & ~prbs_mode;
       if (send_prbs) begin
         select_header  <= HEADER_DATA;
         select_payload <= prbs_payload;
@@ -160,6 +171,7 @@ module lane_tx (
     end
   end
 
-  assign tx_state = state;
+  // Report the wait for a frame start as FRAME_TX
+  assign tx_state = {state[1], state[0] & ~state[1]};
 
 endmodule
