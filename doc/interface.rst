@@ -317,15 +317,33 @@ basic frame 0, so the mark comes every 64 n beats for an AxC with n samples a ba
 context empties it and makes it wait. A context disabled while it runs gives zeros for its containers
 without counting an underflow, and ``TX_FILL`` keeps its samples until it is enabled again.
 
-- A waiting context drops every beat without the mark, and counts it in ``DROP_COUNT``. A marked beat
-  is stored, together with the beats after it.
+- A waiting context drops every beat without the mark, and every marked beat that comes outside the
+  mark window below, and counts them in ``DROP_COUNT``. A marked beat in the window is stored,
+  together with the beats after it.
 - A waiting context gives zeros for its containers without counting an underflow. Once a marked beat
   is stored, the first container of the AxC in the next basic frame 0 that the packer prepares takes
   the marked beat's first sample, and the context runs from there.
-- A running context takes its samples in order. If it has too few samples for a container, it gives
-  zeros for the missing ones, counts one transmit underflow, empties and waits.
+- A running context takes its samples in order and ignores the mark. If it has too few samples for a
+  container, it gives zeros for the missing ones, counts one transmit underflow, empties and waits.
 - A beat that finds a context without room, running or holding a marked beat, is dropped and counted,
   and the context empties and waits for the next mark.
+
+The packer prepares each basic frame one basic frame ahead of the line. It takes the samples of basic
+frame X when the port's transmit timeline (the timer position plus ``TX_ADVANCE``) reaches block 0 of
+basic frame X - 1, which is 96 blocks before the port queues block 0 of frame X. A beat must be accepted
+on ``s_axis`` at least 12 blocks (about 32 core cycles) before the packer prepares the basic frame of its
+first sample, that is, at least 108 blocks before the port queues block 0 of that frame. The 12 blocks
+cover the beat's way through the bank write queues.
+
+You send the marked beat of hyperframe h within the 247 basic frames before the packer prepares basic
+frame 0 of h, so while the transmit timeline is in basic frames 8 to 254 of hyperframe h - 1, and no
+later than the time above. A waiting context drops a marked beat that comes while the timeline is in
+basic frame 255 or in basic frames 0 to 7, because that mark is late for the hyperframe whose basic
+frame 0 the packer has just prepared. A mark that comes 9 basic frames or more after that cannot be told
+from an early one and is taken for the next hyperframe. The timeline that judges a mark is that of the
+port that last asked for the AxC's samples (port 0 before any port has). While the timer is stopped,
+every mark is taken. A running context needs no mark, because a beat that comes too late for it causes
+an underflow, and the context then waits for an on-time mark.
 
 A lost or late beat therefore costs the samples up to the next mark, and every later sample is sent in
 the basic frame it was meant for. ``TX_FILL`` shows whether a context runs. A port takes samples for

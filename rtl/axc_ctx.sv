@@ -78,6 +78,10 @@ module axc_ctx #(
   input  logic [5:0]         commit_axc,
   input  logic               commit_epoch,
 
+  // transmit timeline of each port
+  input  logic               tmr_running,
+  input  logic [3:0][7:0]    tmr_tx_bf,
+
   // status events
   output logic               tx_underflow_event,
   output logic               rx_overflow_event
@@ -187,6 +191,22 @@ module axc_ctx #(
   logic        tx_armed      [N];
   logic        tx_running    [N];
   logic        tx_last_frame0 [N];
+
+  // find late marks
+  // A port prepares basic frame 0 while its transmit timeline is in basic frame 255. From then
+  // until the timeline leaves basic frame 7, a mark can only be late for the hyperframe just
+  // prepared, so a waiting context of that port drops it.
+  logic [3:0]  mark_late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_late_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        mark_late_q[p] <= tmr_running & ((&tmr_tx_bf[p]) | (tmr_tx_bf[p][7:3] == 5'd0));
+      end
+    end
+  end
 
   // register port
 
@@ -538,10 +558,20 @@ module axc_ctx #(
     end
   end
 
+  // judge the mark by the timeline of the context's port
+  logic [1:0] beat_port;
+
+  always_comb begin
+    beat_port = '0;
+    for (int a = 0; a < N; a++) begin
+      beat_port = beat_port | ({2{beat_axc == 6'(a)}} & tx_last_port[a]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     beat_axc_b <= beat_axc;
     beat_data_b <= beat_data;
-    beat_mark_b <= beat_mark;
+    beat_mark_b <= beat_mark & !mark_late_q[beat_port];
   end
 
   // context update
@@ -725,8 +755,8 @@ module axc_ctx #(
       end
 
       // transmit: beats from the stream
-      // A waiting context takes only a marked beat. A beat meeting an underflow of its context
-      // is dropped, because the context empties in this cycle.
+      // A waiting context takes only a marked beat that is not late. A beat meeting an underflow of
+      // its context is dropped, because the context empties in this cycle.
       beat_ok[a] = beat_hit_b[a] & tx_enable[a] & (|tx_room[a][10:2]) &
                    (tx_armed[a] | tx_running[a] | beat_mark_b) & !tx_short[a];
       overrun = beat_hit_b[a] & tx_enable[a] & !(|tx_room[a][10:2]) & (tx_armed[a] | tx_running[a]);
@@ -751,6 +781,17 @@ module axc_ctx #(
       for (int p = 0; p < 4; p++) begin
         if (tx_admit[a][p] && ({1'b0, txb_rank[p]} == taken - 3'd1)) begin
           tx_last_port_d[a] = 2'(p);
+        end
+      end
+
+      // follow the port that asks for a waiting context
+      // Its timeline judges the context's marks. Word reuse looks at the last port only while
+      // the context runs, so the waiting context can borrow the register.
+      if (!live) begin
+        for (int p = 0; p < 4; p++) begin
+          if (txb_hit[p][a]) begin
+            tx_last_port_d[a] = 2'(p);
+          end
         end
       end
       tx_running_d[a] = live & !empties;

@@ -30,6 +30,10 @@ module axc_path #(
   output logic [127:0]     m_axis_tdata,
   output logic [5:0]       m_axis_tdest,
 
+  // transmit timeline of each port
+  input  logic             tmr_running,
+  input  logic [3:0][7:0]  tmr_tx_bf,
+
   // context registers
   input  logic             ctx_valid,
   input  logic             ctx_write,
@@ -211,6 +215,8 @@ module axc_path #(
     .commit_valid       (commit_valid),
     .commit_axc         (commit_axc),
     .commit_epoch       (commit_epoch),
+    .tmr_running        (tmr_running),
+    .tmr_tx_bf          (tmr_tx_bf),
     .tx_underflow_event (tx_underflow_event),
     .rx_overflow_event  (rx_overflow_event)
   );

@@ -197,6 +197,8 @@ module cpri_engine #(
     .xtx_rsp_valid      (xtx_rsp_valid),
     .xtx_rsp_tag        (xtx_rsp_tag),
     .xtx_rsp_data       (xtx_rsp_data),
+    .tmr_running        (tmr_running),
+    .tmr_tx_bf          (tmr_tx_bf),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
     .s_axis_tdata       (s_axis_tdata),
