@@ -387,6 +387,10 @@ block 3 of a later frame, and a read of ``VENDOR_RX[p]`` pops the oldest receive
 words queue four deep for each port, and one that finds the queue full is dropped and sets
 ``ENGINE_STATUS`` bit 4.
 
+A queued C&M or vendor word is held in the engine until a frame has carried it to the pins. When the
+frame that took it is not sent, or is cut before its block (a lane reset, ``prbs``, or ``tx_on`` or
+``tx_frame`` cleared), the word goes in a later frame, so each accepted word is sent once and in order.
+
 Resets
 ------
 

@@ -129,6 +129,11 @@ module cpri_port (
   logic [64:0] txf_data;
   logic [4:0]  txf_level;
   logic        txf_pop;
+  logic        txf_tag;
+  logic        txf_rd_reset_n;
+  logic        lane_word_sent;
+  logic        lane_word_dropped;
+  logic [1:0]  report_toggle;
 
   // Status crossed into the core
   logic [11:0] status_sync;
@@ -207,8 +212,16 @@ module cpri_port (
   logic        vendor_take;
   logic        framer_valid;
   logic [64:0] framer_data;
+  logic        framer_tag;
   logic        framer_full;
   logic        framer_overflow;
+  logic        txf_wr_reset_n;
+  logic [2:0]  report_sync;
+  logic [1:0]  report_core;
+  logic [1:0]  report_last;
+  logic        word_sent;
+  logic        word_dropped;
+  logic        txf_ready;
   logic        fifo_error;
   logic        prbs_clear;
   logic [31:0] prbs_errors;
@@ -396,6 +409,7 @@ module cpri_port (
     .core_rst_sync_n (core_rst_lane_n),
     .fifo_valid      (txf_valid),
     .fifo_data       (txf_data),
+    .fifo_tag        (txf_tag),
     .fifo_level      (txf_level),
     .fifo_pop        (txf_pop),
     .prbs_payload    (prbs_payload),
@@ -405,7 +419,9 @@ module cpri_port (
     .hfs_sent        (hfs_sent),
     .hfs_hfn         (sent_hfn),
     .hfs_bfn         (sent_bfn),
-    .underrun        (underrun)
+    .underrun        (underrun),
+    .word_sent       (lane_word_sent),
+    .word_dropped    (lane_word_dropped)
   );
 
   delay_capture u_delay_capture (
@@ -447,13 +463,48 @@ module cpri_port (
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
     .wr_valid   (framer_valid),
-    .wr_data    (framer_data),
+    .wr_data    ({framer_tag, framer_data}),
     .wr_full    (framer_full),
+    .wr_reset_n (txf_wr_reset_n),
     .rd_valid   (txf_valid),
-    .rd_data    (txf_data),
+    .rd_data    ({txf_tag, txf_data}),
     .rd_level   (txf_level),
-    .rd_pop     (txf_pop)
+    .rd_pop     (txf_pop),
+    .rd_reset_n (txf_rd_reset_n)
   );
+
+  // Report word blocks sent and dropped by toggles
+  // The toggles take the transmit FIFO's reset, so that they clear with the words in the FIFO. The
+  // core ignores them until the FIFO reset has passed its own two flops, which reach the core a cycle
+  // ahead of the toggles.
+  always_ff @(posedge lane_clk) begin
+    if (!txf_rd_reset_n) begin
+      report_toggle <= 2'd0;
+    end else begin
+      report_toggle <= report_toggle ^ {lane_word_dropped, lane_word_sent};
+    end
+  end
+
+  sync_bits #(.WIDTH(3)) u_report_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     ({txf_wr_reset_n, report_toggle}),
+    .q     (report_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      report_core <= 2'd0;
+      report_last <= 2'd0;
+    end else begin
+      report_core <= report_sync[1:0];
+      report_last <= report_core;
+    end
+  end
+
+  assign txf_ready    = report_sync[2];
+  assign word_sent    = txf_ready && (report_core[0] != report_last[0]);
+  assign word_dropped = txf_ready && (report_core[1] != report_last[1]);
 
   // Fold the lane FIFO errors into one toggle for the crossing
   always_ff @(posedge lane_clk) begin
@@ -619,6 +670,9 @@ module cpri_port (
     .vendor_valid  (in_vendor_valid),
     .vendor_data   (in_vendor_data),
     .vendor_take   (vendor_take),
+    .word_sent     (word_sent),
+    .word_dropped  (word_dropped),
+    .fifo_ready    (txf_ready),
     .rd_req        (rd_req),
     .rd_load       (rd_load),
     .rd_pos        (rd_pos),
@@ -626,6 +680,7 @@ module cpri_port (
     .rd_data       (rd_data),
     .fifo_valid    (framer_valid),
     .fifo_data     (framer_data),
+    .fifo_tag      (framer_tag),
     .fifo_full     (framer_full),
     .fifo_overflow (framer_overflow)
   );

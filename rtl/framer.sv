@@ -15,6 +15,9 @@ module framer (
   input  logic        vendor_valid,
   input  logic [31:0] vendor_data,
   output logic        vendor_take,
+  input  logic        word_sent,
+  input  logic        word_dropped,
+  input  logic        fifo_ready,
   output logic        rd_req,
   output logic        rd_load,
   output logic [8:0]  rd_pos,
@@ -22,6 +25,7 @@ module framer (
   input  logic [63:0] rd_data,
   output logic        fifo_valid,
   output logic [64:0] fifo_data,
+  output logic        fifo_tag,
   input  logic        fifo_full,
   output logic        fifo_overflow
 );
@@ -59,6 +63,17 @@ module framer (
   logic        vendor_fill;
   logic        vendor_send;
   logic        fill_window;
+  logic [1:0]  cm_out;
+  logic        vendor_out;
+  logic [1:0]  in_flight;
+  logic        batch_open;
+  logic        batch_ok;
+  logic        cm_pick;
+  logic        vendor_pick;
+  logic [31:0] cm_word;
+  logic        cm_confirm;
+  logic        vendor_confirm;
+  logic        f1_tag;
 
   // Find a strobe that does not follow the last one
   always_ff @(posedge clk) begin
@@ -108,6 +123,51 @@ module framer (
   assign cm_fill     = fill_window && cm_valid && (cm_holdoff == 4'd0) && (cm_level != 2'd2);
   assign vendor_fill = fill_window && vendor_valid && (vendor_holdoff == 4'd0) && !vendor_full;
 
+  // Put words into blocks 1 to 3 only while every earlier word block is accounted for
+  // A batch opens at a block 1 that directly follows a block 0, with no word block in flight and the
+  // lane FIFO out of reset. A held word leaves only when the lane reports its block sent, and a
+  // report of a dropped block ends the batch, so the next batch starts again from the oldest word.
+  assign batch_ok = fifo_ready && !word_dropped
+                  && ((tmr_block == 7'd1) ? ((in_flight == 2'd0) && (cur_block == 7'd0)) : batch_open);
+  assign cm_pick     = cm_send && batch_ok && (cm_out < cm_level);
+  assign vendor_pick = vendor_send && batch_ok && vendor_full && !vendor_out;
+  assign cm_word     = (cm_out == 2'd0) ? cm_head : cm_next;
+
+  // Confirm words in the order of their blocks, C&M blocks first
+  assign cm_confirm     = word_sent && (cm_out != 2'd0);
+  assign vendor_confirm = word_sent && (cm_out == 2'd0) && vendor_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_open <= 1'b0;
+      cm_out     <= 2'd0;
+      vendor_out <= 1'b0;
+      in_flight  <= 2'd0;
+    end else begin
+      if (!fifo_ready || word_dropped) begin
+        batch_open <= 1'b0;
+      end else if (tmr_strobe) begin
+        batch_open <= sending && batch_ok && ((tmr_block == 7'd1) || (tmr_block == 7'd2));
+      end
+
+      if (!fifo_ready || word_dropped) begin
+        cm_out     <= 2'd0;
+        vendor_out <= 1'b0;
+      end else begin
+        cm_out     <= cm_out + {1'b0, cm_pick} - {1'b0, cm_confirm};
+        vendor_out <= (vendor_out && !vendor_confirm) || vendor_pick;
+      end
+
+      if (!fifo_ready) begin
+        in_flight <= 2'd0;
+      end else if ((cm_pick || vendor_pick) && !(word_sent || word_dropped)) begin
+        in_flight <= in_flight + 2'd1;
+      end else if (!(cm_pick || vendor_pick) && (word_sent || word_dropped) && (in_flight != 2'd0)) begin
+        in_flight <= in_flight - 2'd1;
+      end
+    end
+  end
+
   // Wait 8 cycles after each take, because the queue head refreshes only after the round trip through the edge registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,13 +190,13 @@ module framer (
         cm_holdoff <= cm_holdoff - 4'd1;
       end
       if (cm_fill) begin
-        cm_level <= cm_level + 2'd1;
-        if (cm_level == 2'd0) begin
+        cm_level <= cm_level + 2'd1 - {1'b0, cm_confirm};
+        if ((cm_level == 2'd0) || cm_confirm) begin
           cm_head <= cm_data;
         end else begin
           cm_next <= cm_data;
         end
-      end else if (cm_send && (cm_level != 2'd0)) begin
+      end else if (cm_confirm) begin
         cm_level <= cm_level - 2'd1;
         cm_head  <= cm_next;
       end
@@ -149,7 +209,7 @@ module framer (
       if (vendor_fill) begin
         vendor_full <= 1'b1;
         vendor_word <= vendor_data;
-      end else if (vendor_send) begin
+      end else if (vendor_confirm) begin
         vendor_full <= 1'b0;
       end
     end
@@ -166,12 +226,12 @@ module framer (
         control_word[35:24] = tmr_bfn;
       end
       7'd1, 7'd2: begin
-        control_word[31:0] = (cm_level != 2'd0) ? cm_head : 32'd0;
-        control_word[32]   = (cm_level != 2'd0);
+        control_word[31:0] = cm_pick ? cm_word : 32'd0;
+        control_word[32]   = cm_pick;
       end
       7'd3: begin
-        control_word[31:0] = vendor_full ? vendor_word : 32'd0;
-        control_word[32]   = vendor_full;
+        control_word[31:0] = vendor_pick ? vendor_word : 32'd0;
+        control_word[32]   = vendor_pick;
       end
       default: begin
         control_word = 64'd0;
@@ -201,6 +261,19 @@ module framer (
         rd_pos     <= {base_row, 5'd6};
         rd_check   <= frame_checked;
       end
+    end
+  end
+
+  // Mark the blocks that carry a word for the lane transmitter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f1_tag   <= 1'b0;
+      fifo_tag <= 1'b0;
+    end else begin
+      if (tmr_strobe && sending) begin
+        f1_tag <= cm_pick || vendor_pick;
+      end
+      fifo_tag <= f1_tag;
     end
   end
 

@@ -9,6 +9,7 @@ module lane_tx (
   input  logic        core_rst_sync_n,
   input  logic        fifo_valid,
   input  logic [64:0] fifo_data,
+  input  logic        fifo_tag,
   input  logic [4:0]  fifo_level,
   output logic        fifo_pop,
   input  logic [63:0] prbs_payload,
@@ -18,7 +19,9 @@ module lane_tx (
   output logic        hfs_sent,
   output logic [7:0]  hfs_hfn,
   output logic [11:0] hfs_bfn,
-  output logic        underrun
+  output logic        underrun,
+  output logic        word_sent,
+  output logic        word_dropped
 );
 
   localparam logic [1:0] STATE_OFF = 2'd0;
@@ -46,6 +49,12 @@ module lane_tx (
   logic [63:0] select_payload;
   logic [57:0] scrambler;
   logic [63:0] scrambled;
+
+  // Word blocks
+  logic        fifo_sent;
+  logic        frame_intact;
+  logic        word_blank;
+  logic [63:0] fifo_payload;
 
   // Check the FIFO head
   assign head_frame_start = fifo_valid & fifo_data[64]
@@ -127,11 +136,31 @@ module lane_tx (
         select_payload <= prbs_payload;
       end else if (send_fifo) begin
         select_header  <= fifo_data[64] ? HEADER_CONTROL : HEADER_DATA;
-        select_payload <= fifo_data[63:0];
+        select_payload <= fifo_payload;
       end else begin
         select_header  <= HEADER_CONTROL;
         select_payload <= {56'd0, TYPE_IDLE};
       end
+    end
+  end
+
+  // Send a word only in an unbroken frame
+  // A C&M or vendor word counts as sent only when its frame start and every block since went out
+  // from the FIFO. Otherwise the block goes out without the word, or not at all, and is reported
+  // dropped, so that the framer sends the word again.
+  assign fifo_sent    = send_fifo & ~send_prbs;
+  assign word_blank   = fifo_tag & ~frame_intact;
+  assign fifo_payload = {fifo_data[63:33], fifo_data[32:0] & {33{~word_blank}}};
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      frame_intact <= 1'b0;
+      word_sent    <= 1'b0;
+      word_dropped <= 1'b0;
+    end else begin
+      frame_intact <= fifo_sent & (frame_intact | head_frame_start);
+      word_sent    <= fifo_sent & fifo_tag & frame_intact;
+      word_dropped <= fifo_pop & fifo_tag & ~(fifo_sent & frame_intact);
     end
   end
 

@@ -7,12 +7,14 @@ module tx_fifo (
   input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        wr_valid,
-  input  logic [64:0] wr_data,
+  input  logic [65:0] wr_data,
   output logic        wr_full,
+  output logic        wr_reset_n,
   output logic        rd_valid,
-  output logic [64:0] rd_data,
+  output logic [65:0] rd_data,
   output logic [4:0]  rd_level,
-  input  logic        rd_pop
+  input  logic        rd_pop,
+  output logic        rd_reset_n
 );
 
   localparam int ADDR_BITS = 4;
@@ -21,7 +23,7 @@ module tx_fifo (
   logic              fifo_rst_n;
   logic              wr_rst_n;
   logic              rd_rst_n;
-  logic [64:0]       memory [DEPTH];
+  logic [65:0]       memory [DEPTH];
   logic [ADDR_BITS:0] wr_bin;
   logic [ADDR_BITS:0] wr_bin_next;
   logic [ADDR_BITS:0] wr_gray;
@@ -91,6 +93,7 @@ module tx_fifo (
 
   // Report full during reset so that no write is taken
   assign wr_full = full | ~wr_rst_n;
+  assign wr_reset_n = wr_rst_n;
 
   // Read side
   assign empty = (rd_gray == wr_gray_at_rd);
@@ -116,6 +119,7 @@ module tx_fifo (
   // Gate with the reset so the reader sees nothing from the edge reset is asserted
   assign rd_valid = ~empty & rd_rst_n;
   assign rd_data = rd_valid ? memory[rd_bin[ADDR_BITS-1:0]] : '0;
+  assign rd_reset_n = rd_rst_n;
 
   // Count from the converted pointer, one cycle late, so the level never overstates the content
   always_comb begin
