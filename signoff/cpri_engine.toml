@@ -69,3 +69,9 @@ from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"
 to = ["u_port*"]
 modes = ["func"]
 reason = "each partition synchronizes its own core and lane resets, and its crossings are checked at its own level"
+
+# Transmit stream runs: on-time samples, restarts of port and timer, and a late hyperframe mark.
+[[extra_bench]]
+top = "cpri_stream_tb"
+files = ["tb/cpri_tb_pkg.sv", "tb/cpri_stream_tb.sv"]
+plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark"]
