@@ -36,9 +36,17 @@ module cpri_stream_tb;
     forever #(core_period_ns) axil_clk = ~axil_clk;
   end
 
+  // Place each lane edge on its exact time, so that the lane keeps pace with the frame timer
+  // (368.64 MHz, frequency-locked to the core clock) and the transmit FIFO does not drift.
   initial begin
+    realtime edge_time;
     #(0.77);
-    forever #(core_period_ns * 1.356) lane_clk = ~lane_clk;
+    edge_time = $realtime;
+    forever begin
+      edge_time += 1.35633681 * core_period_ns;
+      #(edge_time - $realtime);
+      lane_clk = ~lane_clk;
+    end
   end
 
   // design inputs and outputs
