@@ -233,7 +233,12 @@ bits 66m to 66m + 65. When received bit j equals transmitted bit j - D, and the 
 ``serdes<p>_rx_phase`` is φ, the port reports RTD = 16 D + floor(φ / 4), in units of 1/16 UI. It pairs
 each received hyperframe start with the transmitted one of the same HFN and BFN, so round trips up to
 10 ms are measured. A new value is taken at each received hyperframe start while the receive state is
-FRAME_SYNC and the transmit state is FRAME_TX.
+FRAME_SYNC and the transmit state is FRAME_TX. Only starts transmitted since the transmit state last
+entered FRAME_TX, since the last timer start and since the last break in the sequence of HFN and BFN
+are paired. A received start whose HFN and BFN were not transmitted in that time, for example one
+labelled later than the last start sent, gives no value and does not set the new-RTD bit. After a core
+reset or a timer restart, the first value therefore comes from a hyperframe start that the port
+transmitted after it.
 
 Receive state machine
 ---------------------

@@ -65,6 +65,7 @@ module cpri_port (
 );
 
   localparam logic [1:0] RX_FRAME_SYNC = 2'd3;
+  localparam logic [1:0] TX_FRAME_TX = 2'd2;
 
   // Resets
   logic        core_rst_sync_n;
@@ -427,6 +428,7 @@ module cpri_port (
   delay_capture u_delay_capture (
     .lane_clk   (lane_clk),
     .lane_rst_n (lane_rst_sync_n),
+    .tx_framing (tx_state_lane == TX_FRAME_TX),
     .hfs_sent   (hfs_sent),
     .sent_hfn   (sent_hfn),
     .sent_bfn   (sent_bfn),
@@ -437,6 +439,10 @@ module cpri_port (
     .rx_phase   (serdes_rx_phase),
     .core_clk   (core_clk),
     .core_rst_n (core_rst_sync_n),
+    .tmr_strobe (in_strobe),
+    .tmr_block  (in_block),
+    .tmr_bf     (in_bf),
+    .tmr_running (in_running),
     .rtd_valid  (rtd_valid),
     .rtd        (rtd)
   );

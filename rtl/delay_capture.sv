@@ -3,6 +3,7 @@
 module delay_capture (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
+  input  logic        tx_framing,
   input  logic        hfs_sent,
   input  logic [7:0]  sent_hfn,
   input  logic [11:0] sent_bfn,
@@ -16,12 +17,17 @@ module delay_capture (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        tmr_strobe,
+  input  logic [6:0]  tmr_block,
+  input  logic [7:0]  tmr_bf,
+  input  logic        tmr_running,
   output logic        rtd_valid,
   output logic [31:0] rtd
 );
 
   localparam logic [19:0] INDEX_MODULUS = 20'd614400;
   localparam logic [15:0] ELAPSED_MAX = 16'hFFFF;
+  localparam logic [7:0]  SENT_MAX = 8'hFF;
 
   // With no line delay the elapsed count reads 4 at the matching received start, one cycle each
   // for the previous word, the two shifter stages and the output register of lane_rx. This holds
@@ -30,12 +36,21 @@ module delay_capture (
   localparam logic [15:0] PIPELINE_CYCLES = 16'd4;
 
   logic [3:0]  fraction;
-  logic [7:0]  last_hfn;
-  logic [11:0] last_bfn;
+  logic        block_end;
+  logic        frame_end;
+  logic        timer_start;
+  logic        start_toggle;
+  logic        start_at_lane;
+  logic        start_last;
+  logic        forget;
+  logic [19:0] sent_index;
+  logic [19:0] next_index;
   logic [19:0] last_index;
+  logic [7:0]  sent_count;
   logic [15:0] elapsed;
   logic        capture_valid;
   logic [19:0] capture_sent_index;
+  logic [7:0]  capture_count;
   logic [15:0] capture_elapsed;
   logic [7:0]  capture_hfn;
   logic [11:0] capture_bfn;
@@ -44,12 +59,14 @@ module delay_capture (
   logic        index_valid;
   logic [19:0] index_sent;
   logic [19:0] index_seen;
+  logic [7:0]  index_count;
   logic [15:0] index_elapsed;
   logic [6:0]  index_slip;
   logic [3:0]  index_fraction;
   logic [20:0] index_difference;
   logic        span_valid;
   logic [19:0] span_hyperframes;
+  logic [7:0]  span_count;
   logic [15:0] span_elapsed;
   logic [6:0]  span_slip;
   logic [3:0]  span_fraction;
@@ -87,20 +104,63 @@ module delay_capture (
     end
   end
 
-  // Remember the last start sent and the lane cycles since
+  // Flag each timer start, seen as a block 0 strobe that does not follow block 95, or a basic
+  // frame 0 that does not follow basic frame 255. A start exactly on a hyperframe boundary passes
+  // unseen here and breaks the label sequence below instead.
+  assign timer_start = tmr_strobe & (tmr_block == 7'd0) & (~block_end | ((tmr_bf == 8'd0) & ~frame_end));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      block_end    <= 1'b0;
+      frame_end    <= 1'b0;
+      start_toggle <= 1'b0;
+    end else begin
+      if (!tmr_running) begin
+        block_end <= 1'b0;
+        frame_end <= 1'b0;
+      end else if (tmr_strobe) begin
+        block_end <= (tmr_block == 7'd95);
+        frame_end <= (tmr_block == 7'd95) & (tmr_bf == 8'd255);
+      end
+      start_toggle <= start_toggle ^ timer_start;
+    end
+  end
+
+  sync_bits u_start_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (start_toggle),
+    .q     (start_at_lane)
+  );
+
+  // Forget every start sent before the port entered FRAME_TX or before a timer start, together
+  // with any result still on its way to the core
+  assign forget = ~tx_framing | (start_at_lane != start_last);
+
+  // Keep the last start sent, the lane cycles since and how many consecutive starts lead up to it
+  assign sent_index = {sent_bfn, 7'd0} + {3'd0, sent_bfn, 4'd0} + {5'd0, sent_bfn, 2'd0}
+                    + {6'd0, sent_bfn, 1'b0} + {12'd0, sent_hfn};
+  assign next_index = (last_index == INDEX_MODULUS - 20'd1) ? 20'd0 : last_index + 20'd1;
+
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
-      last_hfn   <= '0;
-      last_bfn   <= '0;
+      start_last <= 1'b0;
       last_index <= '0;
+      sent_count <= '0;
       elapsed    <= ELAPSED_MAX;
     end else begin
-      last_index <= {last_bfn, 7'd0} + {3'd0, last_bfn, 4'd0} + {5'd0, last_bfn, 2'd0}
-                  + {6'd0, last_bfn, 1'b0} + {12'd0, last_hfn};
-      if (hfs_sent) begin
-        last_hfn <= sent_hfn;
-        last_bfn <= sent_bfn;
-        elapsed  <= '0;
+      start_last <= start_at_lane;
+      if (forget) begin
+        sent_count <= '0;
+        elapsed    <= ELAPSED_MAX;
+      end else if (hfs_sent) begin
+        last_index <= sent_index;
+        elapsed    <= '0;
+        if (sent_index != next_index) begin
+          sent_count <= 8'd1;
+        end else if (sent_count != SENT_MAX) begin
+          sent_count <= sent_count + 8'd1;
+        end
       end else if (elapsed != ELAPSED_MAX) begin
         elapsed <= elapsed + 16'd1;
       end
@@ -113,15 +173,17 @@ module delay_capture (
     if (!lane_rst_n) begin
       capture_valid      <= 1'b0;
       capture_sent_index <= '0;
+      capture_count      <= '0;
       capture_elapsed    <= '0;
       capture_hfn        <= '0;
       capture_bfn        <= '0;
       capture_slip       <= '0;
       capture_fraction   <= '0;
     end else begin
-      capture_valid <= hfs_seen & (elapsed != ELAPSED_MAX);
+      capture_valid <= hfs_seen & ~forget & (elapsed != ELAPSED_MAX);
       if (hfs_seen) begin
         capture_sent_index <= last_index;
+        capture_count      <= sent_count;
         capture_elapsed    <= elapsed;
         capture_hfn        <= seen_hfn;
         capture_bfn        <= seen_bfn;
@@ -137,12 +199,14 @@ module delay_capture (
       index_valid    <= 1'b0;
       index_sent     <= '0;
       index_seen     <= '0;
+      index_count    <= '0;
       index_elapsed  <= '0;
       index_slip     <= '0;
       index_fraction <= '0;
     end else begin
-      index_valid    <= capture_valid;
+      index_valid    <= capture_valid & ~forget;
       index_sent     <= capture_sent_index;
+      index_count    <= capture_count;
       index_seen     <= {capture_bfn, 7'd0} + {3'd0, capture_bfn, 4'd0} + {5'd0, capture_bfn, 2'd0}
                       + {6'd0, capture_bfn, 1'b0} + {12'd0, capture_hfn};
       index_elapsed  <= capture_elapsed;
@@ -158,11 +222,13 @@ module delay_capture (
     if (!lane_rst_n) begin
       span_valid       <= 1'b0;
       span_hyperframes <= '0;
+      span_count       <= '0;
       span_elapsed     <= '0;
       span_slip        <= '0;
       span_fraction    <= '0;
     end else begin
-      span_valid       <= index_valid;
+      span_valid       <= index_valid & ~forget;
+      span_count       <= index_count;
       span_hyperframes <= index_difference[20] ? index_difference[19:0] + INDEX_MODULUS
                                                : index_difference[19:0];
       span_elapsed     <= index_elapsed;
@@ -171,7 +237,8 @@ module delay_capture (
     end
   end
 
-  // Multiply by 3, as 24576 is 3 << 13
+  // Pair only with one of the consecutive starts sent, so that a label later than the last
+  // one sent, or sent before the record began, gives no value. Multiply by 3, as 24576 is 3 << 13.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       words_valid    <= 1'b0;
@@ -180,7 +247,7 @@ module delay_capture (
       words_slip     <= '0;
       words_fraction <= '0;
     end else begin
-      words_valid    <= span_valid;
+      words_valid    <= span_valid & ~forget & (span_hyperframes < {12'd0, span_count});
       words_triple   <= {2'd0, span_hyperframes} + {1'b0, span_hyperframes, 1'b0};
       words_elapsed  <= span_elapsed;
       words_slip     <= span_slip;
@@ -198,7 +265,7 @@ module delay_capture (
       bits_slip     <= '0;
       bits_fraction <= '0;
     end else begin
-      bits_valid    <= words_valid & ~word_count[36];
+      bits_valid    <= words_valid & ~forget & ~word_count[36];
       bits_words    <= word_count;
       bits_slip     <= words_slip;
       bits_fraction <= words_fraction;
@@ -213,7 +280,7 @@ module delay_capture (
       result_valid <= 1'b0;
       result       <= '0;
     end else begin
-      result_valid <= bits_valid;
+      result_valid <= bits_valid & ~forget;
       if (bit_count[43:28] != 16'd0) begin
         result <= 32'hFFFF_FFFF;
       end else begin
@@ -223,7 +290,7 @@ module delay_capture (
   end
 
   // Hand each new value to the core domain, holding it until acknowledged
-  assign send = latest_new & (request == acknowledge_at_lane);
+  assign send = latest_new & ~forget & (request == acknowledge_at_lane);
 
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
@@ -236,7 +303,7 @@ module delay_capture (
       if (result_valid) begin
         latest <= result;
       end
-      latest_new <= result_valid | (latest_new & ~send);
+      latest_new <= ~forget & (result_valid | (latest_new & ~send));
       if (send) begin
         hold       <= latest;
         hold_valid <= 1'b1;
