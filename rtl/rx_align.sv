@@ -140,8 +140,8 @@ module rx_align (
   end
 
   // Start reading at block 0 of basic frame 0 of the read position, once such a block has arrived in
-  // FRAME_SYNC. The hyperframe start that brought the port into FRAME_SYNC arrived before it and was
-  // never written, so reading waits for the next one.
+  // FRAME_SYNC. The hyperframe start that brings the port into FRAME_SYNC is written and arms the
+  // start, so reading can begin with it.
   assign start_here = tmr_strobe && tmr_running && tmr_block == delay_blocks
                       && tmr_bf == {5'd0, delay_frames} && armed;
 
