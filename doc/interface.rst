@@ -423,8 +423,9 @@ Resets
 
 Each reset is asserted asynchronously: no handshake completes on an edge one cycle or more after the
 assertion, because every boundary ready and outgoing valid is gated by the reset itself. Release
-takes effect two to three edges of the domain's clock later; a request in the first cycle after that
-is served normally.
+takes effect two to three edges of the domain's clock later. The register interface takes either
+reset through two more flops before it serves requests again, so its readies return two edges after
+that. A request in the first cycle after release is served normally.
 
 Registers
 ---------

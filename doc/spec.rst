@@ -158,7 +158,9 @@ asserted asynchronously and released through ``reset_sync`` on the second edge o
 other register uses the synchronized reset synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. Every boundary ready and outgoing valid is gated, after its boundary register, by
 the asynchronously asserting reset of its domain, so that no handshake completes on an edge one cycle
-or more after the assertion.
+or more after the assertion. A register that takes a reset of another domain as data (a decision, a
+load enable or a FIFO flag) receives it through a two-flop synchronizer of its own clock, assertion
+included, because registers that sample a raw assertion can see it at different edges.
 
 =================  ========================
 Reset alone        Effect inside the engine

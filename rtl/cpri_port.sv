@@ -70,6 +70,7 @@ module cpri_port (
   // Resets
   logic        core_rst_sync_n;
   logic        lane_rst_sync_n;
+  logic        core_rst_lane_raw_n;
   logic        core_rst_lane_n;
 
   // Core edge input registers
@@ -253,7 +254,15 @@ module cpri_port (
     .clk       (lane_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_lane_n)
+    .rst_n_out (core_rst_lane_raw_n)
+  );
+
+  // The lane transmitter takes the core reset as data, so it is synchronized on assertion too.
+  sync_bits #(.WIDTH(1)) u_core_reset_lane_sync (
+    .clk   (lane_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_lane_raw_n),
+    .q     (core_rst_lane_n)
   );
 
   // Capture the core inputs

@@ -108,6 +108,8 @@ module regs #(
   logic link_rst_in_n;
   logic link_axil_rst_n;
   logic link_core_rst_n;
+  logic link_axil_up;
+  logic link_core_up;
 
   assign link_rst_in_n = axil_rst_in_n & core_rst_in_n;
 
@@ -123,6 +125,24 @@ module regs #(
     .rst_n_in  (link_rst_in_n),
     .test_mode (test_mode),
     .rst_n_out (link_core_rst_n)
+  );
+
+  // The raw link reset gates only the readies at the pins. Every decision and toggle takes it
+  // through two more flops, assertion included, because registers that sample a raw assertion can
+  // see it at different edges. The core's toggles then clear only after the register side has seen
+  // the link go down.
+  sync_bits #(.WIDTH(1)) u_link_axil_sync (
+    .clk   (axil_clk),
+    .rst_n (1'b1),
+    .d     (link_axil_rst_n),
+    .q     (link_axil_up)
+  );
+
+  sync_bits #(.WIDTH(1)) u_link_core_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (link_core_rst_n),
+    .q     (link_core_up)
   );
 
   // AXI4-Lite side
@@ -197,13 +217,13 @@ module regs #(
   assign read_waiting = ar_held;
   assign pick_write = write_waiting & (~read_waiting | prefer_write);
   assign pick_read = read_waiting & (~write_waiting | ~prefer_write);
-  assign take_write = (bus_state == BUS_IDLE) & link_axil_rst_n & pick_write;
-  assign take_read = (bus_state == BUS_IDLE) & link_axil_rst_n & pick_read;
+  assign take_write = (bus_state == BUS_IDLE) & link_axil_up & pick_write;
+  assign take_read = (bus_state == BUS_IDLE) & link_axil_up & pick_read;
 
   // An access accepted at the pins but not yet issued when the core is reset is answered SLVERR,
   // rather than carried out once the core comes back.
-  assign cut_write = (bus_state == BUS_IDLE) & ~link_axil_rst_n & pick_write;
-  assign cut_read = (bus_state == BUS_IDLE) & ~link_axil_rst_n & pick_read;
+  assign cut_write = (bus_state == BUS_IDLE) & ~link_axil_up & pick_write;
+  assign cut_read = (bus_state == BUS_IDLE) & ~link_axil_up & pick_read;
   assign bad_strobe = (w_strb != 4'b1111);
 
   assign aw_held_next = (aw_held & ~(take_write | cut_write)) | aw_accept;
@@ -223,9 +243,9 @@ module regs #(
       aw_held   <= aw_held_next;
       w_held    <= w_held_next;
       ar_held   <= ar_held_next;
-      awready_q <= ~aw_held_next & link_axil_rst_n;
-      wready_q  <= ~w_held_next & link_axil_rst_n;
-      arready_q <= ~ar_held_next & link_axil_rst_n;
+      awready_q <= ~aw_held_next & link_axil_up;
+      wready_q  <= ~w_held_next & link_axil_up;
+      arready_q <= ~ar_held_next & link_axil_up;
     end
   end
 
@@ -286,7 +306,7 @@ module regs #(
           end
         end
         BUS_WAIT: begin
-          if (!link_axil_rst_n) begin
+          if (!link_axil_up) begin
             // The core was reset with this request in flight, so it will
             // never be answered from there.
             if (bus_write) begin
@@ -330,7 +350,7 @@ module regs #(
 
   // toggle a request over to the core
   always_ff @(posedge axil_clk) begin
-    if (!link_axil_rst_n) begin
+    if (!link_axil_up) begin
       req_toggle <= 1'b0;
     end else if ((take_write & ~bad_strobe) | take_read) begin
       req_toggle <= ~req_toggle;
@@ -351,7 +371,7 @@ module regs #(
 
   sync_bits #(.WIDTH(1)) u_ack_sync (
     .clk   (axil_clk),
-    .rst_n (link_axil_rst_n),
+    .rst_n (link_axil_up),
     .d     (ack_toggle),
     .q     (ack_at_axil)
   );
@@ -390,14 +410,14 @@ module regs #(
 
   sync_bits #(.WIDTH(1)) u_req_sync (
     .clk   (core_clk),
-    .rst_n (link_core_rst_n),
+    .rst_n (link_core_up),
     .d     (req_toggle),
     .q     (req_at_core)
   );
 
   // follow the request toggle
   always_ff @(posedge core_clk) begin
-    if (!link_core_rst_n) begin
+    if (!link_core_up) begin
       req_seen   <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
@@ -430,8 +450,6 @@ module regs #(
       cur_wdata   <= '0;
       target      <= TARGET_NONE;
       target_port <= 2'd0;
-      rsp_rdata   <= '0;
-      rsp_resp    <= RESP_OKAY;
       ctx_valid   <= 1'b0;
       cfg_valid   <= 4'd0;
     end else begin
@@ -439,7 +457,7 @@ module regs #(
       cfg_valid <= 4'd0;
       case (exec_state)
         EXEC_IDLE: begin
-          if (link_core_rst_n && (req_at_core != req_seen)) begin
+          if (link_core_up && (req_at_core != req_seen)) begin
             exec_state <= EXEC_DECODE;
             cur_write  <= req_write;
             cur_addr   <= req_addr;
@@ -463,8 +481,6 @@ module regs #(
           case (target)
             TARGET_ENGINE: begin
               exec_state <= EXEC_DONE;
-              rsp_rdata  <= cur_write ? 32'd0 : engine_rdata;
-              rsp_resp   <= RESP_OKAY;
             end
             TARGET_CTX: begin
               exec_state <= EXEC_WAIT_CTX;
@@ -476,29 +492,41 @@ module regs #(
             end
             default: begin
               exec_state <= EXEC_DONE;
-              rsp_rdata  <= '0;
-              rsp_resp   <= RESP_DECERR;
             end
           endcase
         end
         EXEC_WAIT_CTX: begin
           if (ctx_rvalid) begin
             exec_state <= EXEC_DONE;
-            rsp_rdata  <= cur_write ? 32'd0 : ctx_rdata;
-            rsp_resp   <= RESP_OKAY;
           end
         end
         EXEC_WAIT_PORT: begin
           if (cfg_rvalid_q[target_port]) begin
             exec_state <= EXEC_DONE;
-            rsp_rdata  <= cur_write ? 32'd0 : cfg_rdata_q;
-            rsp_resp   <= RESP_OKAY;
           end
         end
         default: begin
           exec_state <= EXEC_IDLE;
         end
       endcase
+    end
+  end
+
+  // Keep the answer through a core reset, because an acknowledge already on its way to the
+  // register side is answered from it.
+  always_ff @(posedge core_clk) begin
+    if ((exec_state == EXEC_ACCESS) && (target == TARGET_ENGINE)) begin
+      rsp_rdata <= cur_write ? 32'd0 : engine_rdata;
+      rsp_resp  <= RESP_OKAY;
+    end else if ((exec_state == EXEC_ACCESS) && (target == TARGET_NONE)) begin
+      rsp_rdata <= '0;
+      rsp_resp  <= RESP_DECERR;
+    end else if ((exec_state == EXEC_WAIT_CTX) && ctx_rvalid) begin
+      rsp_rdata <= cur_write ? 32'd0 : ctx_rdata;
+      rsp_resp  <= RESP_OKAY;
+    end else if ((exec_state == EXEC_WAIT_PORT) && cfg_rvalid_q[target_port]) begin
+      rsp_rdata <= cur_write ? 32'd0 : cfg_rdata_q;
+      rsp_resp  <= RESP_OKAY;
     end
   end
 

@@ -117,8 +117,8 @@ module rx_fifo (
     end
   end
 
-  // Gate with the reset so the reader sees nothing from the edge reset is asserted
-  assign rd_valid = out_valid & rd_rst_n;
+  // The reader sees a reset of either domain only through out_valid.
+  assign rd_valid = out_valid;
   assign rd_data = out_data;
 
 endmodule

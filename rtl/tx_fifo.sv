@@ -37,6 +37,7 @@ module tx_fifo (
   logic [ADDR_BITS:0] wr_bin_at_rd;
   logic              empty;
   logic              read;
+  logic              wr_up;
 
   // Reset both sides together when either domain is reset, so that neither pointer jumps alone.
   assign fifo_rst_n = lane_rst_n & core_rst_n;
@@ -70,9 +71,18 @@ module tx_fifo (
     .q     (wr_gray_at_rd)
   );
 
+  // Bring the write side's reset, which a lane reset asserts, through two more flops before the
+  // writer sees it as full
+  sync_bits #(.WIDTH(1)) u_wr_up_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (wr_rst_n),
+    .q     (wr_up)
+  );
+
   // Write side
   assign full = (wr_gray == {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1], rd_gray_at_wr[ADDR_BITS-2:0]});
-  assign write = wr_valid & ~full & wr_rst_n;
+  assign write = wr_valid & ~full & wr_up;
   assign wr_bin_next = wr_bin + 1'b1;
 
   always_ff @(posedge core_clk) begin
@@ -92,7 +102,7 @@ module tx_fifo (
   end
 
   // Report full during reset so that no write is taken
-  assign wr_full = full | ~wr_rst_n;
+  assign wr_full = full | ~wr_up;
   assign wr_reset_n = wr_rst_n;
 
   // Read side
@@ -116,17 +126,12 @@ module tx_fifo (
     end
   end
 
-  // Gate with the reset so the reader sees nothing from the edge reset is asserted
-  assign rd_valid = ~empty & rd_rst_n;
+  // The reader sees a reset of either domain only through the pointer registers.
+  assign rd_valid = ~empty;
   assign rd_data = rd_valid ? memory[rd_bin[ADDR_BITS-1:0]] : '0;
   assign rd_reset_n = rd_rst_n;
 
   // Count from the converted pointer, one cycle late, so the level never overstates the content
-  always_comb begin
-    rd_level = '0;
-    if (rd_rst_n) begin
-      rd_level = wr_bin_at_rd - rd_bin;
-    end
-  end
+  assign rd_level = wr_bin_at_rd - rd_bin;
 
 endmodule
