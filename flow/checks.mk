@@ -8,7 +8,7 @@ include tools/checks.mk
 
 .PHONY: checks checks-final checks-faults check-layout check-utilization check-scan-shift check-control-x \
   check-ir-split check-flat-timing check-layout-faults check-scan-faults check-control-x-faults check-ir-faults \
-  check-flat-faults check-eco check-eco-faults traffic check-traffic-faults
+  check-flat-faults check-eco check-eco-faults traffic check-traffic-faults check-reset-data check-reset-data-faults
 
 CHECK_LEVELS := cpri_port cpri_engine
 CHECK_DIR := build/checks
@@ -38,13 +38,13 @@ CLOCK_PORTS_cpri_engine := core_clk axil_clk lane?_clk
 BANNED_SEQUENTIAL := DFF* SDF* DHL* DLL* ICG*
 HOLD_BUFFER_NAMES := hold*
 
-checks: check-layout check-scan-shift check-control-x
+checks: check-layout check-scan-shift check-control-x check-reset-data
 	@echo "checks passed; make checks-final covers the routed layout and the sign-off reports"
 
 checks-final: check-utilization check-ir-split check-flat-timing
 
 checks-faults: check-layout-faults check-scan-faults check-control-x-faults check-ir-faults check-flat-faults \
-  check-eco-faults check-traffic-faults
+  check-eco-faults check-traffic-faults check-reset-data-faults
 
 # show a check's progress and pass only on exit status 0 with its passing line
 define show_verdict
@@ -158,6 +158,33 @@ check-control-x-faults:
 	@$(call run_rtl_simulation,control_x_tb,scripts/control_x_tb.sv $(addprefix $(CHECK_DIR)/control_x_faults/rtl/,$(notdir $(VERILOG_FILES))) \
 	  $(MACRO_MODELS),$(CHECK_DIR)/control_x_faults/simulation.log); status=$$?; \
 	  $(call expect_failure,$$status,$(CHECK_DIR)/control_x_faults/simulation.log,"FAIL s_axil_awready")
+
+# Registers that read a raw reset as data, on the RTL of each level. A reset's assertion must pass
+# two flops of the register's own domain first, or reset the register itself.
+RESET_PINS_cpri_port := core_rst_n,lane_rst_n
+RESET_PINS_cpri_engine := core_rst_n,axil_rst_n,lane0_rst_n,lane1_rst_n,lane2_rst_n,lane3_rst_n
+reset_data = python3 scripts/reset_data_check.py --top $(1) --resets $(RESET_PINS_$(1)) \
+  --allow scripts/reset_data_check.allow $(2) $(MACRO_MODELS)
+
+check-reset-data: $(foreach level,$(CHECK_LEVELS),check-reset-data-$(level))
+check-reset-data-%:
+	@mkdir -p $(CHECK_DIR)
+	@echo "[$*] registers that read a raw reset as data"
+	@$(call reset_data,$*,$(VERILOG_FILES)) > $(CHECK_DIR)/reset_data_$*.log 2>&1; status=$$?; \
+	  $(call show_verdict,$$status,$(CHECK_DIR)/reset_data_$*.log)
+
+check-reset-data-faults:
+	@rm -rf $(CHECK_DIR)/reset_data_faults && mkdir -p $(CHECK_DIR)/reset_data_faults/rtl
+	@echo "[cpri_engine] registers that read a raw reset as data, damaged copy"
+	@cp $(VERILOG_FILES) $(CHECK_DIR)/reset_data_faults/rtl/
+	@for unit in regs tx_fifo; do \
+	  sed -f tests/cases/reset_data_faults.sed rtl/$$unit.sv > $(CHECK_DIR)/reset_data_faults/rtl/$$unit.sv; \
+	  ! cmp -s rtl/$$unit.sv $(CHECK_DIR)/reset_data_faults/rtl/$$unit.sv || { echo "the fault matches nothing in rtl/$$unit.sv"; exit 1; }; \
+	done
+	@$(call reset_data,cpri_engine,$(addprefix $(CHECK_DIR)/reset_data_faults/rtl/,$(notdir $(VERILOG_FILES)))) \
+	  > $(CHECK_DIR)/reset_data_faults/check.log 2>&1; status=$$?; \
+	  $(call expect_failure,$$status,$(CHECK_DIR)/reset_data_faults/check.log,"FAIL   u_regs.bus_state reads core_rst_n" \
+	    "FAIL   u_port0.u_lane_tx.state reads core_rst_n")
 
 # Traffic monitor: an optional build of the top-level testbench with sim/traffic/traffic_monitor.sv
 # bound into the datapath, kept apart from the locked testbench, which it leaves unchanged. Each run
