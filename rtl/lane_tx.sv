@@ -115,10 +115,12 @@ module lane_tx (
   assign fifo_pop = send_fifo | (fifo_valid & ~keep_head);
   assign prbs_advance = send_prbs;
 
-  // Select the block
+  // Select the block. The state is reported from a register of its own, with the wait for a frame
+  // start shown as FRAME_TX, because the report crosses into the core through a synchronizer.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       state           <= STATE_OFF;
+      tx_state        <= STATE_OFF;
       select_off      <= 1'b1;
       select_scramble <= 1'b0;
       select_hfs      <= 1'b0;
@@ -127,6 +129,7 @@ module lane_tx (
       underrun        <= 1'b0;
     end else begin
       state           <= next_state;
+      tx_state        <= {next_state[1], next_state[0] & ~next_state[1]};
       select_off      <= (next_state == STATE_OFF);
       select_scramble <= ~send_prbs;
       select_hfs      <= send_fifo & ~send_prbs & head_hfs;
@@ -200,7 +203,5 @@ module lane_tx (
     end
   end
 
-  // Report the wait for a frame start as FRAME_TX
-  assign tx_state = {state[1], state[0] & ~state[1]};
 
 endmodule
