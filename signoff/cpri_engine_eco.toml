@@ -69,16 +69,40 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axil_rst_n"]
-to = ["u_core_reset.*", "u_axil_reset.*", "u_regs.u_link_axil_reset.*", "u_regs.u_link_core_reset.*"]
+to = ["u_core_reset.*", "u_axil_reset.*", "u_regs.u_link_*"]
 modes = ["func"]
-reason = "raw resets into the clear of their reset synchronizers"
+reason = "raw resets into the clear of their reset synchronizers. The register interface's link reset passes two more flops in each domain, assertion included, before its decisions and toggles take it, and the raw reset can reach their first stage through the synchronizer's test bypass"
 
+# handshakes at the pins
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "axil_rst_n"]
-to = ["u_regs.*", "u_axc_path.*", "u_cw_demux.*", "u_cw_mux.*", "u_frame_timer.*"]
+to = ["u_regs.aw_held", "u_regs.w_held", "u_regs.ar_held", "u_regs.*ready_q", "u_regs.aw_addr", "u_regs.w_data", "u_regs.w_strb", "u_regs.ar_addr"]
 modes = ["func"]
-reason = "assertion reaches every register of its domain at once through the synchronizer's asynchronous clear, and each register takes it as a synchronous reset at the next edges while the pin stays low, so a register that samples it late is reset one edge later; release is synchronized. The same synchronized resets gate the boundary readies, valids and irq after their registers, so that no handshake completes on the edge after assertion, which is why the irq synchronizer's last stage meets the reset gate at the irq pin"
+reason = "the AXI4-Lite readies are gated by the raw link reset at the pins, as the interface requires, and these registers take the accept that the manager sees. An access held across a core reset is answered SLVERR once the synchronized link state is low, and the held words are read only behind the held flags, which the AXI4-Lite reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_axc_path.u_axis_tx.beat_axc", "u_axc_path.u_axis_tx.beat_data", "u_axc_path.u_axis_tx.beat_mark"]
+modes = ["func"]
+reason = "the stream beat words load on the accept, whose ready the raw core reset gates at the pin, and are read only behind beat_valid, which the same reset clears"
+
+# Each entry below holds the registers of one pin's own domain. A register that takes the other
+# domain's raw reset as data matches neither.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_regs.exec_state", "u_regs.cur_*", "u_regs.target*", "u_regs.ctx_valid", "u_regs.cfg_*", "u_regs.irq_core", "u_regs.irq_enable", "u_regs.engine_status", "u_regs.timer_*", "u_axc_path.*", "u_cw_demux.*", "u_cw_mux.*", "u_frame_timer.*"]
+modes = ["func"]
+reason = "assertion reaches every register of the core domain at once through the synchronizer's asynchronous clear, and each register takes it as a synchronous reset at the next edges while the pin stays low, so a register that samples it late is reset one edge later; release is synchronized. The same synchronized reset gates the boundary readies and valids after their registers, so that no handshake completes on the edge after assertion"
+
+[[crossing]]
+scheme = "other"
+from = ["axil_rst_n"]
+to = ["u_regs.bus_state", "u_regs.bus_write", "u_regs.prefer_write", "u_regs.bvalid_q", "u_regs.bresp_q", "u_regs.rvalid_q", "u_regs.rdata_q", "u_regs.rresp_q", "u_regs.u_irq_sync.*"]
+modes = ["func"]
+reason = "assertion reaches every register of the AXI4-Lite domain at once through the synchronizer's asynchronous clear, and each register takes it as a synchronous reset at the next edges while the pin stays low; release is synchronized. The same synchronized reset gates bvalid, rvalid and irq after their registers, which is why the irq synchronizer's last stage meets the reset gate at the irq pin"
 
 [[crossing]]
 scheme = "other"
@@ -86,3 +110,17 @@ from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"
 to = ["u_port*"]
 modes = ["func"]
 reason = "each partition synchronizes its own core and lane resets, and its crossings are checked at its own level"
+
+# Transmit stream runs: on-time samples, restarts of port and timer, and a late hyperframe mark.
+[[extra_bench]]
+top = "cpri_stream_tb"
+files = ["tb/cpri_tb_pkg.sv", "tb/cpri_stream_tb.sv"]
+plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark"]
+
+# Line-level cases of C&M and vendor words, transmit returns, timer restarts and round-trip
+# delay, with a far end and a line monitor of their own.
+[[extra_bench]]
+top = "cpri_line_tb"
+files = ["tb/cpri_tb_pkg.sv", "tb/cpri_line_tb.sv"]
+plusargs = ["+test=line_sanity", "+test=cm_lane_reset", "+test=cm_tx_off", "+test=cm_prbs", "+test=cm_toggle",
+            "+test=tx_return", "+test=timer_restart", "+test=rtd_stale"]

@@ -83,31 +83,31 @@ reason = "the receive alignment reads at the timer's block and basic frame and c
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
-to = ["u_core_reset.stage*", "u_lane_reset.stage*", "u_rx_fifo.u_wr_reset.stage*", "u_rx_fifo.u_rd_reset.stage*", "u_tx_fifo.u_wr_*", "u_tx_fifo.u_rd_reset.stage*", "u_core_reset_lane*"]
+to = ["u_core_reset.stage*", "u_lane_reset.stage*", "u_rx_fifo.u_wr_reset.stage*", "u_rx_fifo.u_rd_reset.stage*", "u_tx_fifo.u_wr_*", "u_tx_fifo.u_rd_reset.stage*", "u_core_reset_lane*", "u_report_sync.sync_stage1"]
 modes = ["func"]
-reason = "each raw reset clears its reset synchronizers asynchronously, and they release on their second stage; both FIFO resets take the two raw resets together. The lane transmitter's copy of the core reset and the transmit FIFO writer's copy of its reset pass two more flops, assertion included, because those registers take them as data; the raw reset can reach their first stage through the synchronizer's test bypass"
+reason = "each raw reset clears its reset synchronizers asynchronously, and they release on their second stage; both FIFO resets take the two raw resets together. The lane transmitter's copy of the core reset and the transmit FIFO writer's copy of its reset pass two more flops, assertion included, because those registers take them as data; the raw reset can reach their first stage through the synchronizer's test bypass. The transmit FIFO writer's reset, which either raw reset asserts, enters the word report synchronizer as its third bit, so that the framer sees the FIFO emptied only after two flops"
 
 # Each entry below holds the registers of one pin's own domain, and the FIFO registers that both
 # pins reset. A register that takes the other domain's raw reset as data matches neither.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_status_sync.*", "u_lane_test.acknowledge", "u_lane_test.core_settle", "u_lane_test.prbs_error*", "u_lane_test.u_request_sync.*", "u_delay_capture.acknowledge", "u_delay_capture.core_settle", "u_delay_capture.rtd*", "u_delay_capture.u_request_sync.*", "u_*_fifo.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last"]
+to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_status_sync.*", "u_lane_test.acknowledge", "u_lane_test.core_settle", "u_lane_test.prbs_error*", "u_lane_test.u_request_sync.*", "u_delay_capture.acknowledge", "u_delay_capture.core_settle", "u_delay_capture.rtd*", "u_delay_capture.u_request_sync.*", "u_delay_capture.block_end", "u_delay_capture.frame_end", "u_delay_capture.start_toggle", "u_report_sync.*", "report_core", "report_last", "u_*_fifo.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last"]
 modes = ["func"]
 reason = "these core registers reset synchronously from a reset_sync output of the core reset, and the FIFO registers from their own synchronizers of both resets. The test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge"
 
 [[crossing]]
 scheme = "other"
 from = ["lane_rst_n"]
-to = ["u_lane_rx.*", "u_lane_tx.*", "u_ctrl_sync.*", "u_lane_test.compare_valid", "u_lane_test.delta*", "u_lane_test.difference", "u_lane_test.expected", "u_lane_test.generator", "u_lane_test.pending", "u_lane_test.quarter_*", "u_lane_test.request", "u_lane_test.rx_*", "u_lane_test.seeded", "u_lane_test.u_acknowledge_sync.*", "u_delay_capture.bits_*", "u_delay_capture.capture_*", "u_delay_capture.elapsed", "u_delay_capture.fraction", "u_delay_capture.hold*", "u_delay_capture.index_*", "u_delay_capture.last_*", "u_delay_capture.latest*", "u_delay_capture.request", "u_delay_capture.result*", "u_delay_capture.span_*", "u_delay_capture.u_acknowledge_sync.*", "u_delay_capture.words_*", "u_*_fifo.*", "lane_rx_lock_pin", "lane_fifo_toggle"]
+to = ["u_lane_rx.*", "u_lane_tx.*", "u_ctrl_sync.*", "u_lane_test.compare_valid", "u_lane_test.delta*", "u_lane_test.difference", "u_lane_test.expected", "u_lane_test.generator", "u_lane_test.pending", "u_lane_test.quarter_*", "u_lane_test.request", "u_lane_test.rx_*", "u_lane_test.seeded", "u_lane_test.u_acknowledge_sync.*", "u_delay_capture.bits_*", "u_delay_capture.capture_*", "u_delay_capture.elapsed", "u_delay_capture.fraction", "u_delay_capture.hold*", "u_delay_capture.index_*", "u_delay_capture.last_*", "u_delay_capture.latest*", "u_delay_capture.request", "u_delay_capture.result*", "u_delay_capture.span_*", "u_delay_capture.sent_count", "u_delay_capture.start_last", "u_delay_capture.u_start_sync.*", "u_delay_capture.u_acknowledge_sync.*", "u_delay_capture.words_*", "u_*_fifo.*", "lane_rx_lock_pin", "lane_fifo_toggle"]
 modes = ["func"]
 reason = "these lane registers reset synchronously from a reset_sync output of the lane reset, and the FIFO registers from their own synchronizers of both resets. The test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge"
 
 # lane and core status, controls and handshake toggles, each through sync_bits
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge"]
-reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge and timer start toggles into their own sync_bits"
+from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge", "report_toggle"]
+reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge, timer start and word report toggles into their own sync_bits"
 
 # asynchronous FIFO pointers
 [[crossing]]
@@ -139,3 +139,17 @@ scheme = "qualified"
 from = ["u_delay_capture.hold", "u_delay_capture.hold_valid"]
 to = ["u_delay_capture.rtd", "u_delay_capture.rtd_valid"]
 reason = "the round-trip delay is held from the request toggle until its acknowledge returns; the core takes it when u_delay_capture.request arrives"
+
+# Transmit stream runs: on-time samples, restarts of port and timer, and a late hyperframe mark.
+[[extra_bench]]
+top = "cpri_stream_tb"
+files = ["tb/cpri_tb_pkg.sv", "tb/cpri_stream_tb.sv"]
+plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark"]
+
+# Line-level cases of C&M and vendor words, transmit returns, timer restarts and round-trip
+# delay, with a far end and a line monitor of their own.
+[[extra_bench]]
+top = "cpri_line_tb"
+files = ["tb/cpri_tb_pkg.sv", "tb/cpri_line_tb.sv"]
+plusargs = ["+test=line_sanity", "+test=cm_lane_reset", "+test=cm_tx_off", "+test=cm_prbs", "+test=cm_toggle",
+            "+test=tx_return", "+test=timer_restart", "+test=rtd_stale"]
