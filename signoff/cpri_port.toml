@@ -106,7 +106,7 @@ reason = "these lane registers reset synchronously from a reset_sync output of t
 # lane and core status, controls and handshake toggles, each through sync_bits
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge", "report_toggle"]
+from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.tx_state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge", "report_toggle"]
 reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge, timer start and word report toggles into their own sync_bits"
 
 # asynchronous FIFO pointers
