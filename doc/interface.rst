@@ -394,7 +394,10 @@ words queue four deep for each port, and one that finds the queue full is droppe
 
 A queued C&M or vendor word is held in the engine until a frame has carried it to the pins. When the
 frame that took it is not sent, or is cut before its block (a lane reset, ``prbs``, or ``tx_on`` or
-``tx_frame`` cleared), the word goes in a later frame, so each accepted word is sent once and in order.
+``tx_frame`` cleared), the word goes in a later frame, so each accepted word is sent in order and once.
+The one exception is a word whose block leaves the pins in the last few nanoseconds before a lane reset
+asserts: the report of that block is lost with the reset, and the word is sent once more after the
+relink.
 
 Resets
 ------
