@@ -145,7 +145,10 @@ module cpri_line_tb;
   end
 
   // Place each lane edge on its exact time, so that the lane keeps pace with the frame timer
-  // (368.64 MHz) and no FIFO level drifts over a run.
+  // (368.64 MHz) and no FIFO level drifts over a run. A held lane skips its edges and comes back
+  // in its old phase.
+  bit [3:0] lane_hold = '0;
+
   for (genvar p = 0; p < 4; p++) begin : g_lane_clock
     initial begin
       realtime edge_time;
@@ -154,7 +157,7 @@ module cpri_line_tb;
       forever begin
         edge_time += 1.35633681 * core_period;
         #(edge_time - $realtime);
-        lane_clk[p] = ~lane_clk[p];
+        if (!lane_hold[p] || lane_clk[p]) lane_clk[p] = ~lane_clk[p];
       end
     end
   end
@@ -648,6 +651,23 @@ module cpri_line_tb;
     if (count < 8 || low < 4.0 || high > 40.0) fail("frame latency outside 4 to 40 blocks");
     reg_read(port_reg(port, PortIrqStatus), value);
     if (value[7:4] != 4'd0) fail($sformatf("PORT_IRQ_STATUS %h shows an alignment or FIFO error", value));
+
+    // Write disabled map entries on every port and read them back
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 60; e < 64; e++) begin
+        logic [31:0] entry;
+        entry = {4'd0, 2'(e), 6'(p + 1), 13'(100 * e + p), 6'(e - 40), 1'b0};
+        reg_write(rx_map_reg(p, e), entry);
+        reg_write(tx_map_reg(p, e), ~entry & 32'h0FFF_FFFE);
+        reg_read(rx_map_reg(p, e), value);
+        if (value != entry) fail($sformatf("RX_MAP[%0d] of port %0d reads %h, %h written", e, p, value, entry));
+        reg_read(tx_map_reg(p, e), value);
+        if (value != (~entry & 32'h0FFF_FFFE)) begin
+          fail($sformatf("TX_MAP[%0d] of port %0d reads %h, %h written", e, p, value, ~entry & 32'h0FFF_FFFE));
+        end
+      end
+    end
+    note("disabled map entries read back on every port");
   endtask
 
   // words queued during a lane reset
@@ -884,6 +904,158 @@ module cpri_line_tb;
     note($sformatf("stale RTD in %0d of 10 rounds", hits));
   endtask
 
+  // transmit FIFO overflow while the lane clock of a framing port stops
+  task automatic test_fifo_stall();
+    int          port = 0;
+    realtime     framing;
+    realtime     resumed;
+    real         low, high, mean;
+    int          count;
+    int          cut_before;
+    int          order_before;
+    int          bad_before;
+    logic [31:0] status;
+    bring_up();
+    start_timer(0);
+    reg_write(port_reg(port, PortCtrl), CtrlTxOn | CtrlTxFrame);
+    wait_states(port, TxFrame, -1, 10, "FRAME_TX");
+    framing = $realtime;
+    frames(4);
+    clear_port_status(port);
+    frames(1);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    if (status[7]) fail($sformatf("PORT_IRQ_STATUS %h shows a FIFO error before the lane clock stopped", status));
+
+    lane_hold[port] = 1'b1;
+    note("lane clock stopped for 2.5 basic frames");
+    frames(2.5);
+    lane_hold[port] = 1'b0;
+    resumed = $realtime;
+    frames(2);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    note($sformatf("PORT_IRQ_STATUS %h after the lane clock came back", status));
+    if (!status[7]) fail("no FIFO error although the transmit FIFO overflowed while the lane clock stopped");
+    reg_read(port_reg(port, PortStatus), status);
+    if (tx_state(status) != TxFrame) fail($sformatf("transmit state %0d after the lane clock came back", tx_state(status)));
+
+    // Check the frames after the resume
+    clear_port_status(port);
+    cut_before = line_cut[port];
+    order_before = line_order[port];
+    bad_before = line_bad[port];
+    frames(8);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    if (status[7] || status[1]) fail($sformatf("PORT_IRQ_STATUS %h: FIFO error or state change after the resume", status));
+    frame_latencies(port, 0, resumed + 3.0 * FrameCycles * core_period, $realtime, low, high, mean, count);
+    note($sformatf("after the resume: %0d frames, latency %0.2f to %0.2f blocks; %0d cut, %0d out of order, %0d unknown",
+                   count, low, high, line_cut[port] - cut_before, line_order[port] - order_before,
+                   line_bad[port] - bad_before));
+    if (count < 6 || high - low > 0.5) fail("frames after the resume are missing or their latency moves");
+    if (line_cut[port] != cut_before || line_order[port] != order_before || line_bad[port] != bad_before) begin
+      fail("frames after the resume are cut, out of order or malformed");
+    end
+  endtask
+
+  // Read received hyperframe starts labelled before the first start sent, with and without a pair
+  task automatic test_rtd_old_label();
+    int          port = 3;
+    int          bfn = 200;
+    int          lead = 12;
+    realtime     pulse_time;
+    realtime     far_start;
+    realtime     sent_time;
+    logic [31:0] rtd_before;
+    logic [31:0] rtd;
+    logic [31:0] status;
+    real         expected;
+    far_mode[port] = 1;
+    bring_up();
+    reg_write(16'h0020 + 16'(4 * port), 32'(BlocksPerHyper - lead * BlocksPerFrame));
+    reg_write(port_reg(port, PortCtrl), CtrlTxOn | CtrlTxFrame);
+    reg_read(port_reg(port, PortRtd), rtd_before);
+
+    // The port's first start is HFN 1 at frame 12; the far end's HFN 0 arrives at frame 16.
+    start_timer(bfn);
+    pulse_time = $realtime;
+    far_frames(port, FramesPerHyper - 16, HypersPerRadio - 1, bfn - 1);
+    frames(8);
+    reg_read(port_reg(port, PortStatus), status);
+    if (tx_state(status) != TxFrame || rx_state(status) != RxFrameSync) begin
+      fail($sformatf("bench: PORT_STATUS %h before the far end's hyperframe start", status));
+      finish_run();
+    end
+    clear_port_status(port);
+    #(pulse_time + 19.0 * FrameCycles * core_period - $realtime);
+    reg_read(port_reg(port, PortRtd), rtd);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    note($sformatf("far end HFN 0 after the port's HFN 1: RTD %h, PORT_IRQ_STATUS %h", rtd, status));
+    if (status[IrqRtd] || rtd != rtd_before) begin
+      fail($sformatf("RTD %h and new-RTD bit %0d from a start labelled before the first one sent",
+                     rtd, status[IrqRtd]));
+    end
+
+    // Give the far end the label that the port sent; it pairs once the link is in sync again.
+    far_start = $realtime;
+    far_frames(port, FramesPerHyper - 9, 0, bfn);
+    frames(8);
+    clear_port_status(port);
+    frames(2);
+    reg_read(port_reg(port, PortRtd), rtd);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    sent_time = 0.0;
+    foreach (start_position[port][i]) begin
+      if (start_position[port][i] == longint'(BlocksPerHyper)) sent_time = start_time[port][i];
+    end
+    expected = 16.0 * 66.0 * ((far_start + 9.0 * BlocksPerFrame * 1.35633681 * 2.0 * core_period - sent_time)
+                              / (1.35633681 * 2.0 * core_period));
+    note($sformatf("far end HFN 1: RTD %0d (about %0.0f expected), PORT_IRQ_STATUS %h", rtd, expected, status));
+    if (!status[IrqRtd] || real'(rtd) < expected - 4.0 * 16.0 * 66.0 || real'(rtd) > expected + 4.0 * 16.0 * 66.0) begin
+      fail($sformatf("RTD %0d, new-RTD bit %0d for a start labelled as one sent, about %0.0f expected",
+                     rtd, status[IrqRtd], expected));
+    end
+  endtask
+
+  // Alignment errors while the read position runs ahead of the received words
+  task automatic test_align_late();
+    int          port = 0;
+    logic [31:0] status;
+    logic [31:0] errors [2];
+    far_mode[port] = 1;
+    bring_up();
+    reg_write(port_reg(port, PortAlignDelay), 32'd480);
+
+    // Let the far end's hyperframe start arrive in frame sync, about 300 blocks into the timer's run
+    frames(5);
+    far_frames(port, FramesPerHyper - 6, 0, 0);
+    frames(3);
+    start_timer(0);
+    frames(7);
+    reg_read(port_reg(port, PortStatus), status);
+    if (rx_state(status) != RxFrameSync) begin
+      fail($sformatf("bench: PORT_STATUS %h, no frame sync", status));
+      finish_run();
+    end
+    reg_read(port_reg(port, PortAlignErrors), errors[0]);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    note($sformatf("RX_ALIGN_DELAY 480: ALIGN_ERRORS %0d, PORT_IRQ_STATUS %h", errors[0], status));
+    if (errors[0] != 0 || status[IrqRxAlign]) fail("words read with RX_ALIGN_DELAY 480 in error");
+
+    // Move the read position 480 blocks on, ahead of every word received
+    reg_write(port_reg(port, PortAlignDelay), 32'd0);
+    clear_port_status(port);
+    frames(2);
+    reg_read(port_reg(port, PortAlignErrors), errors[0]);
+    frames(2);
+    reg_read(port_reg(port, PortAlignErrors), errors[1]);
+    reg_read(port_reg(port, PortIrqStatus), status);
+    note($sformatf("RX_ALIGN_DELAY 0: ALIGN_ERRORS %0d, then %0d after 2 frames, PORT_IRQ_STATUS %h",
+                   errors[0], errors[1], status));
+    if (errors[1] - errors[0] < 2 * BlocksPerFrame - 4 || !status[IrqRxAlign]) begin
+      fail($sformatf("%0d alignment errors in 2 basic frames of reads before the words arrived, %0d expected",
+                     errors[1] - errors[0], 2 * BlocksPerFrame));
+    end
+  endtask
+
   // run the chosen test
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -898,6 +1070,9 @@ module cpri_line_tb;
       "tx_return":     test_tx_return();
       "timer_restart": test_timer_restart();
       "rtd_stale":     test_rtd_stale();
+      "fifo_stall":    test_fifo_stall();
+      "rtd_old_label": test_rtd_old_label();
+      "align_late":    test_align_late();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
