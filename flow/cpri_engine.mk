@@ -29,8 +29,10 @@ export BANK_BAND_BOTTOM = 24
 export SCAN_GROWTH = 0.12
 export REPAIR_GROWTH = 0.16
 export TAP_SHARE = 0.02
-export CORE_WIDTH =
-export CORE_HEIGHT =
+# The outline is frozen at the routed top's (core 463.158 x 303.750 um, 1,125 rows), which the
+# locked outline goal holds; the plan above would now give one row more for a 0.1% larger top.
+export CORE_WIDTH = 463.158
+export CORE_HEIGHT = 303.750
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0
 export MACRO_ORIENTATIONS = R0
