@@ -3,9 +3,10 @@
 
 out=build/ci
 jobs=4
-# The mutants set the wall time, so they take eight threads beside the other stream's four, which
-# leaves three of a 15-core machine free. CI_MUTANT_JOBS sets another count.
-mutant_jobs=${CI_MUTANT_JOBS:-8}
+# The mutants set the wall time, so they take eleven threads beside the other stream's four, the 15
+# cores of the machine. Each mutant now also runs the two extra testbenches. CI_MUTANT_JOBS sets
+# another count.
+mutant_jobs=${CI_MUTANT_JOBS:-11}
 steps=11
 mkdir -p "$out"
 rm -f "$out/results"
