@@ -1,14 +1,15 @@
 Integration notes
 =================
 
-``cpri_engine`` is delivered as a hard block of 465.3 x 305.9 um (142,345 um2 by sign-off's count)
-that contains four placed copies of the ``cpri_port`` partition (105.8 x 147.2 um each), eight bank
-SRAMs and the top's own logic. Its 564 signal pins of the SerDes and lane clocks are on the north edge, one group above
-each partition, and its 543 other signal pins are on the south edge, all on M5. The block routes on
-M1 to M7. The outline is a locked goal of the top's sign-off, and of its ECO's, at no more than
+``cpri_engine`` is delivered as a hard block of 465.3 x 305.9 um (142,345 um2 by sign-off's count) that
+contains four placed copies of the ``cpri_port`` partition (105.8 x 147.2 um each), eight bank SRAMs and
+the top's own logic. Its 564 signal pins of the SerDes and lane clocks are on the north edge, one group
+above each partition, and its 543 other signal pins are on the south edge, all on M5. The block routes
+on M1 to M7. The outline is a locked goal of the top's sign-off, and of its ECO's, at no more than
 142,400 um2, so that a later release keeps the block's footprint in the SoC or states the change. The
-pins, registers and line format are specified in the interface chapter (``doc/interface.rst``). The figures below come from the top's layout at commit 1f5aa20 (run 21) and
-the partition's at commit 45fc612 (runs 14 and 18).
+pins, registers and line format are specified in the interface chapter (``doc/interface.rst``). The
+outline, pins and figures below are those of the layouts of run 26 (commit 6c4fa96), built at the
+outlines of run 21 with the pins placed by the same plan.
 
 Clocks
 ------
