@@ -270,3 +270,12 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (36 and 292 windows)
      - whole runs: all four SIGNOFF PASS, top and top ECO recorded with the same figures
+   * - 26
+     - 6c4fa96
+     - both levels and ECOs
+     - rebuild for seven faults at the pins, whole recorded sign-off runs
+     - top +45.1 / 0
+     - top +14.4
+     - 0
+     - 0 (36 and 292 windows)
+     - partition and its ECO PASS, top OPEN on size (119,783 cells), top ECO OPEN on size
