@@ -413,7 +413,8 @@ Resets
        idle blocks, and a lane in OFF stays there. After it the cleared ``PORT_CTRL`` takes every lane
        to OFF. ``s_axis_tready``, ``cm_tx_ready``, ``m_axis_tvalid`` and ``cm_rx_valid`` are low, and
        the register interface accepts no request. An access already accepted and not yet answered is
-       answered with SLVERR (a read returns 0).
+       answered with SLVERR (a read returns 0), unless the core had already carried it out; then it is
+       answered OKAY, a read with the value read.
    * - ``axil_rst_n``
      - Holds every ``s_axil_*ready`` and ``*valid`` output low and ``irq`` low. A transaction in progress
        is abandoned. The configuration is kept and the core side keeps running, and it sees no request
