@@ -466,6 +466,9 @@ module cpri_line_tb;
   int          line_cut [4] = '{default: 0};
   int          line_bad [4] = '{default: 0};
   int          line_order [4] = '{default: 0};
+  realtime     word_edge [4] = '{default: 0.0};
+  int          word_blocks [4] = '{default: 0};
+  logic [31:0] word_value [4] = '{default: '0};
 
   for (genvar p = 0; p < 4; p++) begin : g_monitor
     logic [57:0] history = '1;
@@ -529,6 +532,21 @@ module cpri_line_tb;
           start_complete[p][start_complete[p].size() - 1] = 1'b1;
           contiguous = 1'b1;
         end
+      end
+    end
+
+    // Note each lane edge that presents block 1 of a frame carrying a C&M word, looking one block
+    // ahead of the SerDes.
+    always @(posedge lane_clk[p]) begin
+      logic [57:0]  ahead;
+      logic [63:0]  payload;
+      #(0.05);
+      ahead = history;
+      payload = descramble(tx_block[p][65:2], ahead);
+      if (watching && valid_run > 1 && index == 1 && tx_block[p][1:0] == 2'b10 && payload[32]) begin
+        word_edge[p] = $realtime - 0.05;
+        word_value[p] = payload[31:0];
+        word_blocks[p]++;
       end
     end
   end
@@ -693,6 +711,105 @@ module cpri_line_tb;
     cm_wait_taken(4);
     frames(8);
     check_port_words(port, "word queued during a lane reset lost");
+  endtask
+
+  // compare the words of one trial, as strings, with those sent since it began
+  function automatic bit trial_words(string trial, string kind, int port, logic [31:0] accepted [$],
+                                     int accepted_from, logic [31:0] sent [$], int sent_from);
+    string wanted = "";
+    string got = "";
+    for (int i = accepted_from; i < accepted.size(); i++) wanted = {wanted, $sformatf(" %h", accepted[i])};
+    for (int i = sent_from; i < sent.size(); i++) got = {got, $sformatf(" %h", sent[i])};
+    if (got != wanted) begin
+      fail($sformatf("%s: %s words on port %0d were%s where%s were accepted%s", trial, kind, port, got, wanted,
+                     (sent.size() - sent_from > accepted.size() - accepted_from) ? ", so a word went twice" : ""));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Lane reset offsets from the lane edge that presents block 1 of a word-carrying frame. The
+  // first trial resets 1.0 ns after the next edge, the sweep then steps through blocks 1 to 5 and
+  // keeps clear of the lane edges, and the last trials are pulses shorter than three core cycles.
+  localparam real LanePeriod = 2.0 * 1.35633681;
+  localparam int  SweepTrials = 27;
+  localparam int  PulseTrials = 6;
+  localparam real PulseOffset [PulseTrials] = '{1.0, 3.71, 6.4, 9.0, 4.5, 7.9};
+  localparam real PulseWidth [PulseTrials]  = '{1.2, 2.6, 2.0, 1.5, 2.9, 0.8};
+
+  task automatic test_cm_reset_edge();
+    int          port = 1;
+    int          trials = 1 + SweepTrials + PulseTrials;
+    int          starts_before;
+    int          blocks_before;
+    int          cm_from;
+    int          vendor_from;
+    int          line_cm_from;
+    int          line_vendor_from;
+    int          misses = 0;
+    real         offset;
+    real         width;
+    bit          good;
+    string       trial;
+    bring_up();
+    start_timer(0);
+    reg_write(port_reg(port, PortCtrl), CtrlTxOn | CtrlTxFrame);
+    wait_states(port, TxFrame, -1, 10, "FRAME_TX");
+    frames(1);
+    for (int t = 0; t < trials; t++) begin
+      if (t == 0) begin
+        offset = LanePeriod + 1.0;
+        width = 30.0;
+      end else if (t <= SweepTrials) begin
+        offset = 0.15 + 0.45 * real'(t - 1);
+        width = real'(rand_range(10, 60));
+      end else begin
+        offset = PulseOffset[t - 1 - SweepTrials];
+        width = PulseWidth[t - 1 - SweepTrials];
+      end
+      cm_from = cm_accepted[port].size();
+      vendor_from = vendor_accepted[port].size();
+      line_cm_from = line_cm[port].size();
+      line_vendor_from = line_vendor[port].size();
+
+      // queue two C&M words and a vendor word just after a frame start left the pins
+      starts_before = start_time[port].size();
+      while (start_time[port].size() == starts_before) @(posedge lane_clk[port]);
+      blocks_before = word_blocks[port];
+      vendor_queue(port, 32'h7800_0001 + 32'(t));
+      cm_queue(port, 32'h4800_0001 + 32'(2 * t));
+      cm_queue(port, 32'h4800_0002 + 32'(2 * t));
+      cm_wait_taken(1);
+
+      // reset the lane at the offset after the edge that presents block 1
+      do begin
+        @(posedge lane_clk[port]);
+        #(0.06);
+      end while (word_blocks[port] == blocks_before);
+      if (word_value[port] != cm_accepted[port][cm_from]) begin
+        fail($sformatf("bench: trial %0d block 1 carries %h, not the first word of the trial", t, word_value[port]));
+      end
+      #(word_edge[port] + offset - $realtime);
+      lane_rst_n[port] = 1'b0;
+      #(width);
+      lane_rst_n[port] = 1'b1;
+      trial = $sformatf("trial %0d, lane reset %0.2f ns after the edge presenting block 1 (after edge E%0d), %0.1f ns long",
+                        t, offset, int'($floor(offset / LanePeriod)), width);
+
+      // relink and let the held words go out
+      frames(1);
+      wait_states(port, TxFrame, -1, 10, "FRAME_TX after the lane reset");
+      frames(2);
+      good = trial_words(trial, "C&M", port, cm_accepted[port], cm_from, line_cm[port], line_cm_from);
+      good &= trial_words(trial, "vendor", port, vendor_accepted[port], vendor_from, line_vendor[port],
+                          line_vendor_from);
+      if (good) begin
+        note($sformatf("%s: words sent once, in order", trial));
+      end else begin
+        misses++;
+      end
+    end
+    note($sformatf("%0d of %0d lane resets sent a word twice or lost one", misses, trials));
   endtask
 
   // words queued with tx_frame set and the transmitter OFF
@@ -1064,6 +1181,7 @@ module cpri_line_tb;
     case (test_name)
       "line_sanity":   test_line_sanity();
       "cm_lane_reset": test_cm_lane_reset();
+      "cm_reset_edge": test_cm_reset_edge();
       "cm_tx_off":     test_cm_tx_off();
       "cm_prbs":       test_cm_prbs();
       "cm_toggle":     test_cm_toggle();
