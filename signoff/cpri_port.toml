@@ -147,11 +147,11 @@ files = ["tb/cpri_tb_pkg.sv", "tb/cpri_stream_tb.sv"]
 plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark"]
 
 # Line-level cases of C&M and vendor words, lane resets at the edges of word blocks, transmit
-# returns, timer restarts, round-trip delay, a stopped lane clock and receive alignment, with a far
-# end and a line monitor of their own.
+# returns, timer restarts, round-trip delay, a stopped lane clock, receive alignment and core resets
+# in traffic, with a far end and a line monitor of their own.
 [[extra_bench]]
 top = "cpri_line_tb"
 files = ["tb/cpri_tb_pkg.sv", "tb/cpri_line_tb.sv"]
 plusargs = ["+test=line_sanity", "+test=cm_lane_reset", "+test=cm_reset_edge", "+test=cm_tx_off",
             "+test=cm_prbs", "+test=cm_toggle", "+test=tx_return", "+test=timer_restart", "+test=rtd_stale",
-            "+test=fifo_stall", "+test=rtd_old_label", "+test=align_late"]
+            "+test=fifo_stall", "+test=rtd_old_label", "+test=align_late", "+test=core_reset_fifo"]

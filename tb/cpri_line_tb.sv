@@ -1073,6 +1073,83 @@ module cpri_line_tb;
     end
   endtask
 
+  // FIFO error after a core reset in mid-traffic. The first trials send frames with an idle far
+  // end, the last ones receive frames with the transmitter OFF.
+  localparam int  CoreResetTrials = 6;
+  localparam int  ReceiveTrials = 2;
+  localparam int  CoreLowCycles [CoreResetTrials] = '{20, 37, 80, 55, 29, 64};
+  localparam real CoreFallPhase [CoreResetTrials] = '{0.3, 0.75, 0.1, 0.55, 0.4, 0.9};
+  localparam real CoreRisePhase [CoreResetTrials] = '{0.5, 0.2, 0.8, 0.35, 0.6, 0.45};
+
+  task automatic test_core_reset_fifo();
+    int          port = 0;
+    int          misses = 0;
+    bit          receive;
+    string       side;
+    logic [31:0] status;
+    far_mode[port] = 1;
+    bring_up();
+    for (int t = 0; t < CoreResetTrials; t++) begin
+      receive = t >= CoreResetTrials - ReceiveTrials;
+      side = receive ? "receiving frames" : "in FRAME_TX";
+
+      // set the port up after a lane reset
+      lane_rst_n[port] = 1'b0;
+      core_cycles(20);
+      lane_rst_n[port] = 1'b1;
+      start_timer(0);
+      if (receive) begin
+        far_frames(port, 250, 0, 0);
+        reg_write(port_reg(port, PortCtrl), 32'h0);
+        wait_states(port, -1, RxFrameSync, 20, "FRAME_SYNC");
+      end else begin
+        far_mode[port] = 1;
+        reg_write(port_reg(port, PortCtrl), CtrlTxOn | CtrlTxFrame);
+        wait_states(port, TxFrame, -1, 10, "FRAME_TX");
+      end
+      frames(2);
+      clear_port_status(port);
+      frames(1);
+      reg_read(port_reg(port, PortIrqStatus), status);
+      if (status[7]) fail($sformatf("trial %0d: PORT_IRQ_STATUS %h shows a FIFO error before the core reset", t, status));
+
+      // reset the core between two core edges
+      @(posedge core_clk);
+      #(CoreFallPhase[t] * core_period);
+      core_rst_n = 1'b0;
+      core_cycles(CoreLowCycles[t]);
+      #(CoreRisePhase[t] * core_period);
+      core_rst_n = 1'b1;
+      core_cycles(10);
+      reg_read(port_reg(port, PortIrqStatus), status);
+      note($sformatf("trial %0d, %s: core reset %0d cycles, PORT_IRQ_STATUS %h after the release",
+                     t, side, CoreLowCycles[t], status));
+      if (status[7]) begin
+        fail($sformatf("trial %0d, %s: FIFO error (PORT_IRQ_STATUS %h) after a core reset of %0d cycles",
+                       t, side, status, CoreLowCycles[t]));
+        misses++;
+      end
+
+      // configure again and check the link that follows
+      clear_port_status(port);
+      start_timer(0);
+      if (receive) begin
+        wait_states(port, -1, RxFrameSync, 20, "FRAME_SYNC after the core reset");
+      end else begin
+        reg_write(port_reg(port, PortCtrl), CtrlTxOn | CtrlTxFrame);
+        wait_states(port, TxFrame, -1, 10, "FRAME_TX after the core reset");
+      end
+      frames(2);
+      reg_read(port_reg(port, PortIrqStatus), status);
+      note($sformatf("trial %0d: PORT_IRQ_STATUS %h two frames after the set-up", t, status));
+      if (status[7]) begin
+        fail($sformatf("trial %0d, %s: FIFO error (PORT_IRQ_STATUS %h) on the link set up after the core reset",
+                       t, side, status));
+      end
+    end
+    note($sformatf("FIFO error after %0d of %0d core resets", misses, CoreResetTrials));
+  endtask
+
   // Read received hyperframe starts labelled before the first start sent, with and without a pair
   task automatic test_rtd_old_label();
     int          port = 3;
@@ -1191,6 +1268,7 @@ module cpri_line_tb;
       "fifo_stall":    test_fifo_stall();
       "rtd_old_label": test_rtd_old_label();
       "align_late":    test_align_late();
+      "core_reset_fifo": test_core_reset_fifo();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
