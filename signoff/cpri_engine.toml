@@ -94,11 +94,12 @@ to = ["u_port*"]
 modes = ["func"]
 reason = "each partition synchronizes its own core and lane resets, and its crossings are checked at its own level"
 
-# Transmit stream runs: on-time samples, restarts of port and timer, and a late hyperframe mark.
+# Transmit stream runs: on-time samples, restarts of port and timer, and hyperframe marks from 3 to
+# 60 basic frames late.
 [[extra_bench]]
 top = "cpri_stream_tb"
 files = ["tb/cpri_tb_pkg.sv", "tb/cpri_stream_tb.sv"]
-plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark"]
+plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark", "+test=mark_very_late"]
 
 # Line-level cases of C&M and vendor words, lane resets at the edges of word blocks, transmit
 # returns, timer restarts, round-trip delay, a stopped lane clock, receive alignment and core resets

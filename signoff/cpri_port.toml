@@ -140,11 +140,12 @@ from = ["u_delay_capture.hold", "u_delay_capture.hold_valid"]
 to = ["u_delay_capture.rtd", "u_delay_capture.rtd_valid"]
 reason = "the round-trip delay is held from the request toggle until its acknowledge returns; the core takes it when u_delay_capture.request arrives"
 
-# Transmit stream runs: on-time samples, restarts of port and timer, and a late hyperframe mark.
+# Transmit stream runs: on-time samples, restarts of port and timer, and hyperframe marks from 3 to
+# 60 basic frames late.
 [[extra_bench]]
 top = "cpri_stream_tb"
 files = ["tb/cpri_tb_pkg.sv", "tb/cpri_stream_tb.sv"]
-plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark"]
+plusargs = ["+test=stream_sanity", "+test=restart_stale", "+test=late_mark", "+test=mark_very_late"]
 
 # Line-level cases of C&M and vendor words, lane resets at the edges of word blocks, transmit
 # returns, timer restarts, round-trip delay, a stopped lane clock, receive alignment and core resets

@@ -522,6 +522,8 @@ module cpri_stream_tb;
   int  src_last [NumAxc];
   int  src_beat [NumAxc];
   int  src_late [NumAxc];
+  int  src_late_frames [NumAxc];
+  int  lead_frames = LeadFrames;
   bit  source_on = 1'b0;
   bit  source_busy = 1'b0;
   int  beats_sent = 0;
@@ -535,9 +537,9 @@ module cpri_stream_tb;
       return 1'b0;
     end
     if (src_beat[axc] == 0 && src_hyper[axc] == src_late[axc]) begin
-      return now >= longint'(src_hyper[axc]) * FramesPerHyper - 1 + LateFrames;
+      return now >= longint'(src_hyper[axc]) * FramesPerHyper - 1 + longint'(src_late_frames[axc]);
     end
-    return beat_due(axc) - 1 - LeadFrames <= now;
+    return beat_due(axc) - 1 - longint'(lead_frames) <= now;
   endfunction
 
   initial begin : source
@@ -609,6 +611,7 @@ module cpri_stream_tb;
     src_last[axc] = last;
     src_beat[axc] = 0;
     src_late[axc] = late;
+    src_late_frames[axc] = LateFrames;
     for (int h = first; h <= last; h++) begin
       known_epochs.push_back(epoch_of(run_bfn, h));
     end
@@ -842,9 +845,79 @@ module cpri_stream_tb;
     end
   endtask
 
+  // Marks of hyperframe 1 sent 12 to 60 basic frames after the packer prepared its frame 0, for
+  // AxC 20 with two samples a basic frame and AxCs 21 and 22 with one, each with room for about two
+  // hyperframes. Hyperframe 2 and on are sent in time, about one basic frame ahead. The second run
+  // turns the latenesses round and ends earlier, in hyperframe 2.
+  localparam int VeryLateRuns = 2;
+  localparam int VeryLateAxc [3] = '{20, 21, 22};
+  localparam int VeryLate [VeryLateRuns][3] = '{'{12, 60, 30}, '{60, 30, 12}};
+  localparam int VeryLateEndHyper [VeryLateRuns] = '{3, 2};
+  localparam int VeryLateEndX [VeryLateRuns] = '{8, 96};
+
+  task automatic run_mark_very_late();
+    logic [31:0] drops [2];
+    int          late_beats;
+    int          errors_before;
+    lead_frames = 1;
+    watchdog_ns = 1000000.0;
+    for (int r = 0; r < VeryLateRuns; r++) begin
+      common_setup(1'b0, 1'b1);
+      set_context(20, 124, 132);
+      set_entry(5, 21, 4200, 1, 0);
+      set_context(21, 0, 62);
+      set_entry(6, 22, 4300, 1, 2);
+      set_context(22, 62, 62);
+      plan_map();
+      run_bfn = 110 + r;
+      late_beats = 0;
+      foreach (VeryLateAxc[i]) begin
+        plan_source(VeryLateAxc[i], 1, 3, 1);
+        src_late_frames[VeryLateAxc[i]] = VeryLate[r][i];
+        late_beats += FramesPerHyper * axc_samples[VeryLateAxc[i]] / 4;
+        for (int h = 2; h <= 3; h++) begin
+          expect_hyper(VeryLateAxc[i], h);
+        end
+      end
+      errors_before = sample_errors;
+      $display("[%0t] run %0d (BFN %0d): marks of HF 1 sent %0d, %0d and %0d frames late for AxCs 20, 21 and 22",
+               $time, r, run_bfn, VeryLate[r][0], VeryLate[r][1], VeryLate[r][2]);
+      start_timer();
+      source_on = 1'b1;
+      axil_write(port_reg(Port, PortCtrl), CtrlTxOn | CtrlTxFrame);
+      wait_line(2, 8);
+      axil_read(RegDropCount, drops[0]);
+      $display("[%0t] line at HF 2 X=8, %0d frames checked, DROP_COUNT %0d", $time, frames_seen, drops[0]);
+      wait_line(VeryLateEndHyper[r], VeryLateEndX[r]);
+      axil_read(RegDropCount, drops[1]);
+      $display("[%0t] line at HF %0d X=%0d, %0d frames checked, DROP_COUNT %0d", $time, VeryLateEndHyper[r],
+               VeryLateEndX[r], frames_seen, drops[1]);
+      check_port_errors($sformatf("run %0d", r));
+      if (drops[0] == 0 || drops[0] > late_beats) begin
+        fail($sformatf("run %0d: DROP_COUNT %0d after the late hyperframe, 1 to %0d beats expected",
+                       r, drops[0], late_beats));
+      end
+      if (drops[1] != drops[0]) begin
+        fail($sformatf("run %0d: DROP_COUNT went from %0d to %0d while every beat came in time",
+                       r, drops[0], drops[1]));
+      end
+      if (sample_errors != errors_before) begin
+        fail($sformatf("run %0d: %0d samples are not the ones meant for their frames after marks %0d, %0d and %0d frames late",
+                       r, sample_errors - errors_before, VeryLate[r][0], VeryLate[r][1], VeryLate[r][2]));
+      end
+
+      // stop the source before the next run resets the engine
+      source_on = 1'b0;
+      wait (!source_busy);
+      timer_start_cycle = -1;
+    end
+  endtask
+
   // watchdog
   initial begin : watchdog
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) begin
+      #(1000.0);
+    end
     fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
     $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     $finish;
@@ -858,6 +931,7 @@ module cpri_stream_tb;
       "stream_sanity":   run_sanity();
       "restart_stale":   run_restart();
       "late_mark":       run_late_mark();
+      "mark_very_late":  run_mark_very_late();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("[%0t] %0d frames, %0d data and %0d zero samples checked, %0d wrong, %0d idle blocks inside frames, %0d frames cut",
