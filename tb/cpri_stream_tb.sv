@@ -920,6 +920,7 @@ module cpri_stream_tb;
     end
     fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
     $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $error("%s: %0d errors", test_name, error_count);
     $finish;
   end
 
@@ -940,6 +941,7 @@ module cpri_stream_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+      $error("%s: %0d errors", test_name, error_count);
     end
     $finish;
   end
