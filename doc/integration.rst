@@ -155,6 +155,9 @@ Scan
      - Shift enable and test mode for every chain
      - 
 
+A port's scan pins lie on the south edge directly below port p's partition. The top's own scan pins,
+``scan_en`` and ``test_mode`` lie near the middle of the south edge.
+
 Each chain is stitched by location after placement, with 1,014 to 1,381 registers in a partition's
 chain. ``build/LEVEL/reports/scan_chains.txt`` lists every chain's registers in shift order, and the
 order of the top's chains is given by its own report followed by each partition copy's. Scan shift

@@ -356,7 +356,9 @@ about 2,400 shorts and spacing faults. The crossbar logic sits between the bank 
 pins, with each bank's address and data registers beside its pin edge. Because every
 context is striped over all four banks of its direction, each port reaches every bank and the crossbar
 spans the whole width. The stream, C&M, frame pulse, AXI4-Lite, scan and ``core_clk`` pins are on the
-south edge. The top routes on M1 to M7. The die was about 390 x 210 um as a plan value and was
+south edge. Each port's scan pins stand straight below the partition's own scan pins, because from the
+middle of the edge port 3's scan inputs crossed 280 um of the die and missed the 50 ps kit-update margin
+(run 26). The top routes on M1 to M7. The die was about 390 x 210 um as a plan value and was
 re-derived together with the partition outline (run 19): it closed at 465.3 x 305.9 um, 142,345 um2
 (run 21). That outline is now a locked goal of the top, ``die_area_um2`` at most 142,400, which its
 ECO configuration includes as well, so that a later release cannot grow the die unseen.

@@ -67,14 +67,29 @@ proc plan_place {} {
       -pin_names [get_ports "serdes${port}_* lane${port}_clk lane${port}_rst_n"]
   }
 
-  # put streams, C&M, frame pulse, AXI4-Lite, scan and the core clock on the south edge
+  # Put each port's scan pins on the south edge straight below the partition pins that they join.
+  # From the middle of the edge, port 3's scan inputs crossed 280 um of the die and read 45 ps at
+  # sign-off against the 50 ps kept for the kit update (run 26). The scan outputs are tied off until
+  # the chains are stitched, so each pair is named here rather than found on its net.
+  foreach port {0 1 2 3} inst $partitions {
+    foreach chain {0 1 2 3 4 5 6 7} {
+      set bit [expr {6 + 8 * $port + $chain}]
+      foreach direction {in out} {
+        edge_pin [[block] findBTerm scan_${direction}\[$bit\]] [$inst findITerm scan_${direction}\[$chain\]] south
+      }
+    }
+  }
+
+  # put streams, C&M, frame pulse, AXI4-Lite, the top's own scan pins and the core clock on the south edge
   set width [expr {$right - $left}]
-  foreach {patterns from to} {
-    {s_axis_*} 0.0 0.3
-    {cm_* frame_pulse core_clk core_rst_n scan_* test_mode} 0.3 0.55
-    {s_axil_* irq axil_clk axil_rst_n} 0.55 0.7
-    {m_axis_*} 0.7 1.0
-  } {
+  set top_scan [concat [lmap bit {0 1 2 3 4 5} { string cat scan_in\[$bit\] }] \
+    [lmap bit {0 1 2 3 4 5} { string cat scan_out\[$bit\] }]]
+  foreach {patterns from to} [list \
+    {s_axis_*} 0.0 0.3 \
+    [concat {cm_* frame_pulse core_clk core_rst_n scan_en test_mode} $top_scan] 0.3 0.55 \
+    {s_axil_* irq axil_clk axil_rst_n} 0.55 0.7 \
+    {m_axis_*} 0.7 1.0 \
+  ] {
     set_io_pin_constraint -region bottom:[expr {$left + $from * $width}]-[expr {$left + $to * $width}] \
       -pin_names [get_ports $patterns]
   }
@@ -83,25 +98,40 @@ proc plan_place {} {
 
   # Put each north pin straight above the partition pin that it feeds, so that its wire and its
   # buffers stay in the band above that pin.
-  foreach port {0 1 2 3} { align_north_pins [get_ports "serdes${port}_* lane${port}_clk lane${port}_rst_n"] }
+  foreach port {0 1 2 3} { align_pins [get_ports "serdes${port}_* lane${port}_clk lane${port}_rst_n"] north }
 }
 
-proc align_north_pins {ports} {
-  set top [[block] getDieArea]
+# Place each port on the die's north or south edge at the x of the partition pin on its net.
+proc align_pins {ports edge} {
   foreach port $ports {
     set bterm [[block] findBTerm [get_full_name $port]]
     set target ""
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} { set target $iterm }
     }
-    if {$target eq ""} continue
-    set pin [$target getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$target ne ""} { edge_pin $bterm $target $edge }
+  }
+}
+
+# Place a port on the die's north or south edge at the x of a partition pin. A port that is not
+# placed yet gets the vertical pin layer at its minimum width and area.
+proc edge_pin {bterm target edge} {
+  set die [[block] getDieArea]
+  set pin [$target getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] && [llength [[lindex $bpins 0] getBoxes]]} {
+    set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [$shape getTechLayer]
     set width [expr {[$shape xMax] - [$shape xMin]}]
     set height [expr {[$shape yMax] - [$shape yMin]}]
-    place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
-      -location [list [microns $x] [microns [expr {[$top yMax] - $height / 2}]]] \
-      -pin_size [list [microns $width] [microns $height]] -force_to_die_boundary
+  } else {
+    set layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER_V)]
+    set width [$layer getWidth]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set height [expr {max(int(ceil([$layer getArea] / $width / $grid)) * $grid, 2 * $width)}]
   }
+  set y [expr {$edge eq "north" ? [$die yMax] - $height / 2 : [$die yMin] + $height / 2}]
+  place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list [microns $x] [microns $y]] \
+    -pin_size [list [microns $width] [microns $height]] -force_to_die_boundary
 }
