@@ -392,12 +392,11 @@ block 3 of a later frame, and a read of ``VENDOR_RX[p]`` pops the oldest receive
 words queue four deep for each port, and one that finds the queue full is dropped and sets
 ``ENGINE_STATUS`` bit 4.
 
-A queued C&M or vendor word is held in the engine until a frame has carried it to the pins. When the
-frame that took it is not sent, or is cut before its block (a lane reset, ``prbs``, or ``tx_on`` or
-``tx_frame`` cleared), the word goes in a later frame, so each accepted word is sent in order and once.
-The one exception is a word whose block leaves the pins in the last few nanoseconds before a lane reset
-asserts: the report of that block is lost with the reset, and the word is sent once more after the
-relink.
+A queued C&M or vendor word is held in the engine until a frame has carried it to the pins. It counts
+as sent once its block is on ``serdes<p>_tx_block``, because the SerDes takes that block at the next lane
+edge whatever reset follows. When the frame that took it is not sent, or is cut before its block (a
+lane reset, ``prbs``, or ``tx_on`` or ``tx_frame`` cleared), the word goes in a later frame, so each
+accepted word is sent in order and once.
 
 Resets
 ------

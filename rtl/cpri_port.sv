@@ -72,6 +72,7 @@ module cpri_port (
   logic        lane_rst_sync_n;
   logic        core_rst_lane_raw_n;
   logic        core_rst_lane_n;
+  logic        core_rst_lane_late_n;
 
   // Core edge input registers
   logic        in_rsp_valid;
@@ -132,9 +133,10 @@ module cpri_port (
   logic [4:0]  txf_level;
   logic        txf_pop;
   logic        txf_tag;
-  logic        txf_rd_reset_n;
   logic        lane_word_sent;
   logic        lane_word_dropped;
+  logic        lane_report_open;
+  logic [1:0]  report_hold;
   logic [1:0]  report_toggle;
 
   // Status crossed into the core
@@ -217,9 +219,8 @@ module cpri_port (
   logic        framer_tag;
   logic        framer_full;
   logic        framer_overflow;
-  logic        txf_wr_reset_n;
   logic [2:0]  report_sync;
-  logic [1:0]  report_core;
+  logic [2:0]  report_core;
   logic [1:0]  report_last;
   logic        word_sent;
   logic        word_dropped;
@@ -431,7 +432,8 @@ module cpri_port (
     .hfs_bfn         (sent_bfn),
     .underrun        (underrun),
     .word_sent       (lane_word_sent),
-    .word_dropped    (lane_word_dropped)
+    .word_dropped    (lane_word_dropped),
+    .report_open     (lane_report_open)
   );
 
   delay_capture u_delay_capture (
@@ -480,44 +482,52 @@ module cpri_port (
     .wr_valid   (framer_valid),
     .wr_data    ({framer_tag, framer_data}),
     .wr_full    (framer_full),
-    .wr_reset_n (txf_wr_reset_n),
     .rd_valid   (txf_valid),
     .rd_data    ({txf_tag, txf_data}),
     .rd_level   (txf_level),
-    .rd_pop     (txf_pop),
-    .rd_reset_n (txf_rd_reset_n)
+    .rd_pop     (txf_pop)
   );
 
   // Report word blocks sent and dropped by toggles
-  // The toggles take the transmit FIFO's reset, so that they clear with the words in the FIFO. The
-  // core ignores them until the FIFO reset has passed its own two flops, which reach the core a cycle
-  // ahead of the toggles.
+  // The toggles are cleared by the core reset alone, so that a lane reset loses no report of a block
+  // that the SerDes took. The core takes them only while report_hold[1] is set. That flag falls two
+  // lane cycles after a lane reset stops the reports, and a lane cycle before a core reset clears the
+  // toggles, so the core sees the last report before the flag and never sees the clearing.
   always_ff @(posedge lane_clk) begin
-    if (!txf_rd_reset_n) begin
+    core_rst_lane_late_n <= core_rst_lane_n;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!core_rst_lane_n) begin
+      report_hold <= 2'd0;
+    end else begin
+      report_hold <= {report_hold[0], lane_report_open};
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!core_rst_lane_late_n) begin
       report_toggle <= 2'd0;
     end else begin
       report_toggle <= report_toggle ^ {lane_word_dropped, lane_word_sent};
     end
   end
 
+  // Follow the toggles through either reset. The synchronizer and its followers are never cleared,
+  // so that a toggle left odd by earlier reports never reads as a new one.
   sync_bits #(.WIDTH(3)) u_report_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .d     ({txf_wr_reset_n, report_toggle}),
+    .rst_n (1'b1),
+    .d     ({report_hold[1], report_toggle}),
     .q     (report_sync)
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      report_core <= 2'd0;
-      report_last <= 2'd0;
-    end else begin
-      report_core <= report_sync[1:0];
-      report_last <= report_core;
-    end
+    report_core <= report_sync;
+    report_last <= report_core[1:0];
   end
 
-  assign txf_ready    = report_sync[2];
+  assign txf_ready    = report_core[2];
   assign word_sent    = txf_ready && (report_core[0] != report_last[0]);
   assign word_dropped = txf_ready && (report_core[1] != report_last[1]);
 

@@ -21,7 +21,8 @@ module lane_tx (
   output logic [11:0] hfs_bfn,
   output logic        underrun,
   output logic        word_sent,
-  output logic        word_dropped
+  output logic        word_dropped,
+  output logic        report_open
 );
 
   localparam logic [1:0] STATE_OFF = 2'd0;
@@ -55,6 +56,8 @@ module lane_tx (
   logic        frame_intact;
   logic        word_blank;
   logic [63:0] fifo_payload;
+  logic        select_sent;
+  logic        select_dropped;
 
   // Check the FIFO head
   assign head_frame_start = fifo_valid & fifo_data[64]
@@ -150,20 +153,22 @@ module lane_tx (
   // Send a word only in an unbroken frame
   // A C&M or vendor word counts as sent only when its frame start and every block since went out
   // from the FIFO. Otherwise the block goes out without the word, or not at all, and is reported
-  // dropped, so that the framer sends the word again.
+  // dropped, so that the framer sends the word again. Both reports are registered with the line
+  // block, so that a report stands exactly for a block on the pins, which the SerDes takes at the
+  // next edge whatever the reset does then.
   assign fifo_sent    = send_fifo & ~send_prbs;
   assign word_blank   = fifo_tag & ~frame_intact;
   assign fifo_payload = {fifo_data[63:33], fifo_data[32:0] & {33{~word_blank}}};
 
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
-      frame_intact <= 1'b0;
-      word_sent    <= 1'b0;
-      word_dropped <= 1'b0;
+      frame_intact   <= 1'b0;
+      select_sent    <= 1'b0;
+      select_dropped <= 1'b0;
     end else begin
-      frame_intact <= fifo_sent & (frame_intact | head_frame_start);
-      word_sent    <= fifo_sent & fifo_tag & frame_intact;
-      word_dropped <= fifo_pop & fifo_tag & ~(fifo_sent & frame_intact);
+      frame_intact   <= fifo_sent & (frame_intact | head_frame_start);
+      select_sent    <= fifo_sent & fifo_tag & frame_intact;
+      select_dropped <= fifo_pop & fifo_tag & ~(fifo_sent & frame_intact);
     end
   end
 
@@ -183,11 +188,14 @@ module lane_tx (
   // Register the line block
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
-      scrambler <= '1;
-      tx_block  <= '0;
-      hfs_sent  <= 1'b0;
-      hfs_hfn   <= '0;
-      hfs_bfn   <= '0;
+      scrambler    <= '1;
+      tx_block     <= '0;
+      hfs_sent     <= 1'b0;
+      hfs_hfn      <= '0;
+      hfs_bfn      <= '0;
+      word_sent    <= 1'b0;
+      word_dropped <= 1'b0;
+      report_open  <= 1'b0;
     end else begin
       if (select_off) begin
         tx_block <= '0;
@@ -197,9 +205,12 @@ module lane_tx (
       end else begin
         tx_block <= {select_payload, select_header};
       end
-      hfs_sent <= select_hfs & ~select_off;
-      hfs_hfn  <= select_payload[23:16];
-      hfs_bfn  <= select_payload[35:24];
+      hfs_sent     <= select_hfs & ~select_off;
+      hfs_hfn      <= select_payload[23:16];
+      hfs_bfn      <= select_payload[35:24];
+      word_sent    <= select_sent;
+      word_dropped <= select_dropped;
+      report_open  <= 1'b1;
     end
   end
 

@@ -9,12 +9,10 @@ module tx_fifo (
   input  logic        wr_valid,
   input  logic [65:0] wr_data,
   output logic        wr_full,
-  output logic        wr_reset_n,
   output logic        rd_valid,
   output logic [65:0] rd_data,
   output logic [4:0]  rd_level,
-  input  logic        rd_pop,
-  output logic        rd_reset_n
+  input  logic        rd_pop
 );
 
   localparam int ADDR_BITS = 4;
@@ -103,7 +101,6 @@ module tx_fifo (
 
   // Report full during reset so that no write is taken
   assign wr_full = full | ~wr_up;
-  assign wr_reset_n = wr_rst_n;
 
   // Read side
   assign empty = (rd_gray == wr_gray_at_rd);
@@ -129,7 +126,6 @@ module tx_fifo (
   // The reader sees a reset of either domain only through the pointer registers.
   assign rd_valid = ~empty;
   assign rd_data = rd_valid ? memory[rd_bin[ADDR_BITS-1:0]] : '0;
-  assign rd_reset_n = rd_rst_n;
 
   // Count from the converted pointer, one cycle late, so the level never overstates the content
   assign rd_level = wr_bin_at_rd - rd_bin;

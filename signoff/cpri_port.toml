@@ -83,16 +83,16 @@ reason = "the receive alignment reads at the timer's block and basic frame and c
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
-to = ["u_core_reset.stage*", "u_lane_reset.stage*", "u_rx_fifo.u_wr_reset.stage*", "u_rx_fifo.u_rd_reset.stage*", "u_tx_fifo.u_wr_*", "u_tx_fifo.u_rd_reset.stage*", "u_core_reset_lane*", "u_report_sync.sync_stage1"]
+to = ["u_core_reset.stage*", "u_lane_reset.stage*", "u_rx_fifo.u_wr_reset.stage*", "u_rx_fifo.u_rd_reset.stage*", "u_tx_fifo.u_wr_*", "u_tx_fifo.u_rd_reset.stage*", "u_core_reset_lane*"]
 modes = ["func"]
-reason = "each raw reset clears its reset synchronizers asynchronously, and they release on their second stage; both FIFO resets take the two raw resets together. The lane transmitter's copy of the core reset and the transmit FIFO writer's copy of its reset pass two more flops, assertion included, because those registers take them as data; the raw reset can reach their first stage through the synchronizer's test bypass. The transmit FIFO writer's reset, which either raw reset asserts, enters the word report synchronizer as its third bit, so that the framer sees the FIFO emptied only after two flops"
+reason = "each raw reset clears its reset synchronizers asynchronously, and they release on their second stage; both FIFO resets take the two raw resets together. The lane transmitter's copy of the core reset and the transmit FIFO writer's copy of its reset pass two more flops, assertion included, because those registers take them as data; the raw reset can reach their first stage through the synchronizer's test bypass"
 
 # Each entry below holds the registers of one pin's own domain, and the FIFO registers that both
 # pins reset. A register that takes the other domain's raw reset as data matches neither.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_status_sync.*", "u_lane_test.acknowledge", "u_lane_test.core_settle", "u_lane_test.prbs_error*", "u_lane_test.u_request_sync.*", "u_delay_capture.acknowledge", "u_delay_capture.core_settle", "u_delay_capture.rtd*", "u_delay_capture.u_request_sync.*", "u_delay_capture.block_end", "u_delay_capture.frame_end", "u_delay_capture.start_toggle", "u_report_sync.*", "report_core", "report_last", "u_*_fifo.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last"]
+to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_status_sync.*", "u_lane_test.acknowledge", "u_lane_test.core_settle", "u_lane_test.prbs_error*", "u_lane_test.u_request_sync.*", "u_delay_capture.acknowledge", "u_delay_capture.core_settle", "u_delay_capture.rtd*", "u_delay_capture.u_request_sync.*", "u_delay_capture.block_end", "u_delay_capture.frame_end", "u_delay_capture.start_toggle", "u_*_fifo.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last"]
 modes = ["func"]
 reason = "these core registers reset synchronously from a reset_sync output of the core reset, and the FIFO registers from their own synchronizers of both resets. The test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge"
 
@@ -106,8 +106,8 @@ reason = "these lane registers reset synchronously from a reset_sync output of t
 # lane and core status, controls and handshake toggles, each through sync_bits
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.tx_state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge", "report_toggle"]
-reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge, timer start and word report toggles into their own sync_bits"
+from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.tx_state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge", "report_toggle", "report_hold"]
+reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge and timer start toggles into their own sync_bits, and the word report toggles into one of their own together with report_hold, the lane's flag that its reports are open, which changes at least a lane cycle apart from every toggle change"
 
 # asynchronous FIFO pointers
 [[crossing]]
