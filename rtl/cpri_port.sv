@@ -143,8 +143,6 @@ module cpri_port (
   logic [11:0] status_sync;
   logic [11:0] status_last;
   logic [11:0] status_stable;
-  logic        fifo_toggle_core;
-  logic        fifo_toggle_last;
   logic        core_block_lock;
   logic        core_rx_lock;
   logic        core_pin_lock;
@@ -219,11 +217,12 @@ module cpri_port (
   logic        framer_tag;
   logic        framer_full;
   logic        framer_overflow;
-  logic [2:0]  report_sync;
-  logic [2:0]  report_core;
-  logic [1:0]  report_last;
+  logic [3:0]  report_sync;
+  logic [3:0]  report_core;
+  logic [2:0]  report_last;
   logic        word_sent;
   logic        word_dropped;
+  logic        lane_fifo_error;
   logic        txf_ready;
   logic        fifo_error;
   logic        prbs_clear;
@@ -488,7 +487,7 @@ module cpri_port (
     .rd_pop     (txf_pop)
   );
 
-  // Report word blocks sent and dropped by toggles
+  // Report word blocks sent and dropped, and the lane FIFO errors, by toggles
   // The toggles are cleared by the core reset alone, so that a lane reset loses no report of a block
   // that the SerDes took. The core takes them only while report_hold[1] is set. That flag falls two
   // lane cycles after a lane reset stops the reports, and a lane cycle before a core reset clears the
@@ -505,58 +504,55 @@ module cpri_port (
     end
   end
 
+  // Drop FIFO errors once the core reset arrives. The lane transmitter drops an underrun a cycle
+  // earlier, and the two together cover an underrun caused by the core reset emptying the FIFO two
+  // lane cycles before it arrives.
   always_ff @(posedge lane_clk) begin
     if (!core_rst_lane_late_n) begin
-      report_toggle <= 2'd0;
+      report_toggle    <= 2'd0;
+      lane_fifo_toggle <= 1'b0;
     end else begin
       report_toggle <= report_toggle ^ {lane_word_dropped, lane_word_sent};
+      if (core_rst_lane_n && (rx_overflow || underrun)) begin
+        lane_fifo_toggle <= !lane_fifo_toggle;
+      end
     end
   end
 
   // Follow the toggles through either reset. The synchronizer and its followers are never cleared,
-  // so that a toggle left odd by earlier reports never reads as a new one.
-  sync_bits #(.WIDTH(3)) u_report_sync (
+  // so that a toggle left odd by earlier events never reads as a new one.
+  sync_bits #(.WIDTH(4)) u_report_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     ({report_hold[1], report_toggle}),
+    .d     ({report_hold[1], lane_fifo_toggle, report_toggle}),
     .q     (report_sync)
   );
 
   always_ff @(posedge core_clk) begin
     report_core <= report_sync;
-    report_last <= report_core[1:0];
+    report_last <= report_core[2:0];
   end
 
-  assign txf_ready    = report_core[2];
-  assign word_sent    = txf_ready && (report_core[0] != report_last[0]);
-  assign word_dropped = txf_ready && (report_core[1] != report_last[1]);
-
-  // Fold the lane FIFO errors into one toggle for the crossing
-  always_ff @(posedge lane_clk) begin
-    if (!lane_rst_sync_n) begin
-      lane_fifo_toggle <= 1'b0;
-    end else if (rx_overflow || underrun) begin
-      lane_fifo_toggle <= !lane_fifo_toggle;
-    end
-  end
+  assign txf_ready       = report_core[3];
+  assign word_sent       = txf_ready && (report_core[0] != report_last[0]);
+  assign word_dropped    = txf_ready && (report_core[1] != report_last[1]);
+  assign lane_fifo_error = txf_ready && (report_core[2] != report_last[2]);
 
   // Cross the lane status into the core domain
-  sync_bits #(.WIDTH(13)) u_status_sync (
+  sync_bits #(.WIDTH(12)) u_status_sync (
     .clk   (core_clk),
     .rst_n (core_rst_sync_n),
-    .d     ({lane_fifo_toggle, lane_rx_lock_pin, rx_lock, block_lock, bit_slip, tx_state_lane}),
-    .q     ({fifo_toggle_core, status_sync})
+    .d     ({lane_rx_lock_pin, rx_lock, block_lock, bit_slip, tx_state_lane}),
+    .q     (status_sync)
   );
 
   // Accept a status value only once two samples agree
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
-      status_last      <= 12'd0;
-      status_stable    <= 12'd0;
-      fifo_toggle_last <= 1'b0;
+      status_last   <= 12'd0;
+      status_stable <= 12'd0;
     end else begin
-      status_last      <= status_sync;
-      fifo_toggle_last <= fifo_toggle_core;
+      status_last <= status_sync;
       if (status_sync == status_last) begin
         status_stable <= status_sync;
       end
@@ -564,7 +560,7 @@ module cpri_port (
   end
 
   assign {core_pin_lock, core_rx_lock, core_block_lock, core_bit_slip, core_tx_state} = status_stable;
-  assign fifo_error = (fifo_toggle_core != fifo_toggle_last) || framer_overflow;
+  assign fifo_error = lane_fifo_error || framer_overflow;
 
   // Receive core units
   deframer u_deframer (

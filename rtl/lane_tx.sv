@@ -50,6 +50,7 @@ module lane_tx (
   logic [63:0] select_payload;
   logic [57:0] scrambler;
   logic [63:0] scrambled;
+  logic        underrun_seen;
 
   // Word blocks
   logic        fifo_sent;
@@ -120,6 +121,8 @@ module lane_tx (
 
   // Select the block. The state is reported from a register of its own, with the wait for a frame
   // start shown as FRAME_TX, because the report crosses into the core through a synchronizer.
+  // An underrun is held a cycle and dropped if the core reset arrives, because that reset empties the
+  // FIFO two lane cycles before it reaches this unit.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       state           <= STATE_OFF;
@@ -129,6 +132,7 @@ module lane_tx (
       select_hfs      <= 1'b0;
       select_header   <= '0;
       select_payload  <= '0;
+      underrun_seen   <= 1'b0;
       underrun        <= 1'b0;
     end else begin
       state           <= next_state;
@@ -136,7 +140,8 @@ module lane_tx (
       select_off      <= (next_state == STATE_OFF);
       select_scramble <= ~send_prbs;
       select_hfs      <= send_fifo & ~send_prbs & head_hfs;
-      underrun        <= (state == STATE_FRAME_TX) & (next_state == STATE_FRAME_WAIT) & ~prbs_mode;
+      underrun_seen   <= (state == STATE_FRAME_TX) & (next_state == STATE_FRAME_WAIT) & ~prbs_mode;
+      underrun        <= underrun_seen & core_rst_sync_n;
       if (send_prbs) begin
         select_header  <= HEADER_DATA;
         select_payload <= prbs_payload;

@@ -113,14 +113,14 @@ reason = "each raw reset clears its reset synchronizers asynchronously, and they
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_status_sync.*", "u_lane_test.acknowledge", "u_lane_test.core_settle", "u_lane_test.prbs_error*", "u_lane_test.u_request_sync.*", "u_delay_capture.acknowledge", "u_delay_capture.core_settle", "u_delay_capture.rtd*", "u_delay_capture.u_request_sync.*", "u_delay_capture.block_end", "u_delay_capture.frame_end", "u_delay_capture.start_toggle", "u_*_fifo.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable", "fifo_toggle_last"]
+to = ["u_packer.*", "u_unpacker.*", "u_rx_align.*", "u_tx_align.*", "u_deframer.*", "u_framer.*", "u_port_regs.*", "u_status_sync.*", "u_lane_test.acknowledge", "u_lane_test.core_settle", "u_lane_test.prbs_error*", "u_lane_test.u_request_sync.*", "u_delay_capture.acknowledge", "u_delay_capture.core_settle", "u_delay_capture.rtd*", "u_delay_capture.u_request_sync.*", "u_delay_capture.block_end", "u_delay_capture.frame_end", "u_delay_capture.start_toggle", "u_*_fifo.*", "in_*", "out_*", "xrx_axc", "xrx_data", "xrx_frame0", "xtx_req_axc", "xtx_req_tag", "xtx_req_frame0", "cwrx_kind", "cwrx_data", "cfg_rdata", "cfg_irq", "cfg_tx_frame_state", "status_last", "status_stable"]
 modes = ["func"]
 reason = "these core registers reset synchronously from a reset_sync output of the core reset, and the FIFO registers from their own synchronizers of both resets. The test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge"
 
 [[crossing]]
 scheme = "other"
 from = ["lane_rst_n"]
-to = ["u_lane_rx.*", "u_lane_tx.*", "u_ctrl_sync.*", "u_lane_test.compare_valid", "u_lane_test.delta*", "u_lane_test.difference", "u_lane_test.expected", "u_lane_test.generator", "u_lane_test.pending", "u_lane_test.quarter_*", "u_lane_test.request", "u_lane_test.rx_*", "u_lane_test.seeded", "u_lane_test.u_acknowledge_sync.*", "u_delay_capture.bits_*", "u_delay_capture.capture_*", "u_delay_capture.elapsed", "u_delay_capture.fraction", "u_delay_capture.hold*", "u_delay_capture.index_*", "u_delay_capture.last_*", "u_delay_capture.latest*", "u_delay_capture.request", "u_delay_capture.result*", "u_delay_capture.span_*", "u_delay_capture.sent_count", "u_delay_capture.start_last", "u_delay_capture.u_start_sync.*", "u_delay_capture.u_acknowledge_sync.*", "u_delay_capture.words_*", "u_*_fifo.*", "lane_rx_lock_pin", "lane_fifo_toggle"]
+to = ["u_lane_rx.*", "u_lane_tx.*", "u_ctrl_sync.*", "u_lane_test.compare_valid", "u_lane_test.delta*", "u_lane_test.difference", "u_lane_test.expected", "u_lane_test.generator", "u_lane_test.pending", "u_lane_test.quarter_*", "u_lane_test.request", "u_lane_test.rx_*", "u_lane_test.seeded", "u_lane_test.u_acknowledge_sync.*", "u_delay_capture.bits_*", "u_delay_capture.capture_*", "u_delay_capture.elapsed", "u_delay_capture.fraction", "u_delay_capture.hold*", "u_delay_capture.index_*", "u_delay_capture.last_*", "u_delay_capture.latest*", "u_delay_capture.request", "u_delay_capture.result*", "u_delay_capture.span_*", "u_delay_capture.sent_count", "u_delay_capture.start_last", "u_delay_capture.u_start_sync.*", "u_delay_capture.u_acknowledge_sync.*", "u_delay_capture.words_*", "u_*_fifo.*", "lane_rx_lock_pin"]
 modes = ["func"]
 reason = "these lane registers reset synchronously from a reset_sync output of the lane reset, and the FIFO registers from their own synchronizers of both resets. The test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge"
 
@@ -128,7 +128,7 @@ reason = "these lane registers reset synchronously from a reset_sync output of t
 [[crossing]]
 scheme = "synchroniser"
 from = ["lane_fifo_toggle", "lane_rx_lock_pin", "u_lane_rx.locked", "u_lane_rx.slip", "u_lane_test.rx_lock", "u_lane_tx.tx_state", "u_port_regs.port_ctrl", "u_delay_capture.request", "u_delay_capture.acknowledge", "u_delay_capture.start_toggle", "u_lane_test.request", "u_lane_test.acknowledge", "report_toggle", "report_hold"]
-reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge and timer start toggles into their own sync_bits, and the word report toggles into one of their own together with report_hold, the lane's flag that its reports are open, which changes at least a lane cycle apart from every toggle change"
+reason = "static controls and status into u_ctrl_sync and u_status_sync, accepted in the core once two samples agree; request, acknowledge and timer start toggles into their own sync_bits, and the word report and FIFO error toggles into one of their own together with report_hold, the lane's flag that its reports are open, which changes at least a lane cycle apart from every toggle change"
 
 # asynchronous FIFO pointers
 [[crossing]]
