@@ -110,6 +110,8 @@ module regs #(
   logic link_core_rst_n;
   logic link_axil_up;
   logic link_core_up;
+  logic [4:0] link_core_hold;
+  logic link_core_open;
 
   assign link_rst_in_n = axil_rst_in_n & core_rst_in_n;
 
@@ -144,6 +146,19 @@ module regs #(
     .d     (link_core_rst_n),
     .q     (link_core_up)
   );
+
+  // Hold the core side down five cycles longer on release. After a link reset pulse of a few
+  // nanoseconds the core side would otherwise sample the request toggle before the register side
+  // has cleared it, and repeat the last access.
+  always_ff @(posedge core_clk) begin
+    if (!link_core_up) begin
+      link_core_hold <= '0;
+    end else begin
+      link_core_hold <= {link_core_hold[3:0], 1'b1};
+    end
+  end
+
+  assign link_core_open = link_core_up & link_core_hold[4];
 
   // AXI4-Lite side
 
@@ -410,14 +425,14 @@ module regs #(
 
   sync_bits #(.WIDTH(1)) u_req_sync (
     .clk   (core_clk),
-    .rst_n (link_core_up),
+    .rst_n (link_core_open),
     .d     (req_toggle),
     .q     (req_at_core)
   );
 
   // follow the request toggle
   always_ff @(posedge core_clk) begin
-    if (!link_core_up) begin
+    if (!link_core_open) begin
       req_seen   <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
@@ -457,7 +472,7 @@ module regs #(
       cfg_valid <= 4'd0;
       case (exec_state)
         EXEC_IDLE: begin
-          if (link_core_up && (req_at_core != req_seen)) begin
+          if (link_core_open && (req_at_core != req_seen)) begin
             exec_state <= EXEC_DECODE;
             cur_write  <= req_write;
             cur_addr   <= req_addr;
