@@ -375,6 +375,7 @@ module cpri_port (
   lane_test u_lane_test (
     .lane_clk         (lane_clk),
     .lane_rst_n       (lane_rst_sync_n),
+    .handshake_rst_n  (core_rst_lane_n),
     .loopback         (lane_ctrl[2]),
     .prbs_mode        (lane_ctrl[3]),
     .pin_rx_block     (serdes_rx_block),
@@ -438,6 +439,7 @@ module cpri_port (
   delay_capture u_delay_capture (
     .lane_clk   (lane_clk),
     .lane_rst_n (lane_rst_sync_n),
+    .handshake_rst_n (core_rst_lane_n),
     .tx_framing (tx_state_lane == TX_FRAME_TX),
     .hfs_sent   (hfs_sent),
     .sent_hfn   (sent_hfn),

@@ -3,6 +3,7 @@
 module delay_capture (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
+  input  logic        handshake_rst_n,
   input  logic        tx_framing,
   input  logic        hfs_sent,
   input  logic [7:0]  sent_hfn,
@@ -296,19 +297,25 @@ module delay_capture (
     if (!lane_rst_n) begin
       latest     <= '0;
       latest_new <= 1'b0;
-      hold       <= '0;
-      hold_valid <= 1'b0;
-      request    <= 1'b0;
     end else begin
       if (result_valid) begin
         latest <= result;
       end
       latest_new <= ~forget & (result_valid | (latest_new & ~send));
-      if (send) begin
-        hold       <= latest;
-        hold_valid <= 1'b1;
-        request    <= ~request;
-      end
+    end
+  end
+
+  // Keep the handshake through a lane reset, so that a value already handed over stays as the core
+  // reads it. Only the core reset clears it, as it clears the core side.
+  always_ff @(posedge lane_clk) begin
+    if (!handshake_rst_n) begin
+      hold       <= '0;
+      hold_valid <= 1'b0;
+      request    <= 1'b0;
+    end else if (send) begin
+      hold       <= latest;
+      hold_valid <= 1'b1;
+      request    <= ~request;
     end
   end
 
@@ -321,7 +328,7 @@ module delay_capture (
 
   sync_bits u_acknowledge_sync (
     .clk   (lane_clk),
-    .rst_n (lane_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_at_lane)
   );

@@ -3,6 +3,7 @@
 module lane_test (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
+  input  logic        handshake_rst_n,
   input  logic        loopback,
   input  logic        prbs_mode,
   input  logic [65:0] pin_rx_block,
@@ -138,19 +139,25 @@ module lane_test (
   assign send = (pending != 32'd0) & (request == acknowledge_at_lane);
   assign pending_sum = (send ? 33'd0 : {1'b0, pending}) + {26'd0, block_errors};
 
+  // Keep the handshake through a lane reset, so that a delta already handed over stays as the core
+  // reads it. Only the core reset clears it, as it clears the core side.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
-      pending     <= '0;
+      pending <= '0;
+    end else begin
+      pending <= pending_sum[32] ? 32'hFFFF_FFFF : pending_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!handshake_rst_n) begin
       delta       <= '0;
       delta_valid <= 1'b0;
       request     <= 1'b0;
-    end else begin
-      pending <= pending_sum[32] ? 32'hFFFF_FFFF : pending_sum[31:0];
-      if (send) begin
-        delta       <= pending;
-        delta_valid <= 1'b1;
-        request     <= ~request;
-      end
+    end else if (send) begin
+      delta       <= pending;
+      delta_valid <= 1'b1;
+      request     <= ~request;
     end
   end
 
@@ -163,7 +170,7 @@ module lane_test (
 
   sync_bits u_acknowledge_sync (
     .clk   (lane_clk),
-    .rst_n (lane_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_at_lane)
   );

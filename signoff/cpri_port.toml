@@ -99,7 +99,7 @@ reason = "these core registers reset synchronously from a reset_sync output of t
 [[crossing]]
 scheme = "other"
 from = ["lane_rst_n"]
-to = ["u_lane_rx.*", "u_lane_tx.*", "u_ctrl_sync.*", "u_lane_test.compare_valid", "u_lane_test.delta*", "u_lane_test.difference", "u_lane_test.expected", "u_lane_test.generator", "u_lane_test.pending", "u_lane_test.quarter_*", "u_lane_test.request", "u_lane_test.rx_*", "u_lane_test.seeded", "u_lane_test.u_acknowledge_sync.*", "u_delay_capture.bits_*", "u_delay_capture.capture_*", "u_delay_capture.elapsed", "u_delay_capture.fraction", "u_delay_capture.hold*", "u_delay_capture.index_*", "u_delay_capture.last_*", "u_delay_capture.latest*", "u_delay_capture.request", "u_delay_capture.result*", "u_delay_capture.span_*", "u_delay_capture.sent_count", "u_delay_capture.start_last", "u_delay_capture.u_start_sync.*", "u_delay_capture.u_acknowledge_sync.*", "u_delay_capture.words_*", "u_*_fifo.*", "lane_rx_lock_pin"]
+to = ["u_lane_rx.*", "u_lane_tx.*", "u_ctrl_sync.*", "u_lane_test.compare_valid", "u_lane_test.difference", "u_lane_test.expected", "u_lane_test.generator", "u_lane_test.pending", "u_lane_test.quarter_*", "u_lane_test.rx_*", "u_lane_test.seeded", "u_delay_capture.bits_*", "u_delay_capture.capture_*", "u_delay_capture.elapsed", "u_delay_capture.fraction", "u_delay_capture.index_*", "u_delay_capture.last_*", "u_delay_capture.latest*", "u_delay_capture.result*", "u_delay_capture.span_*", "u_delay_capture.sent_count", "u_delay_capture.start_last", "u_delay_capture.u_start_sync.*", "u_delay_capture.words_*", "u_*_fifo.*", "lane_rx_lock_pin"]
 modes = ["func"]
 reason = "these lane registers reset synchronously from a reset_sync output of the lane reset, and the FIFO registers from their own synchronizers of both resets. The test bypass (test_mode ? rst_n_in : stage2) is built glitch-free with the consensus term rst_n_in & stage2, so the raw reset reaches them in the netlist; with test_mode at 0 that term is covered by stage2, and they take the reset as stage2 gives it, asserted at once and released on the second edge"
 
