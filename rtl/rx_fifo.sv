@@ -20,6 +20,8 @@ module rx_fifo (
   logic              fifo_rst_n;
   logic              wr_rst_n;
   logic              rd_rst_n;
+  logic [3:0]        rd_hold;
+  logic              rd_side_rst_n;
   logic [65:0]       memory [DEPTH];
   logic [ADDR_BITS:0] wr_bin;
   logic [ADDR_BITS:0] wr_bin_next;
@@ -54,6 +56,19 @@ module rx_fifo (
     .rst_n_out (rd_rst_n)
   );
 
+  // Hold the read side four core cycles longer on release. After a reset pulse of a few nanoseconds
+  // it would otherwise sample the write pointer before the lane side has cleared it, and read old
+  // blocks a second time.
+  always_ff @(posedge core_clk) begin
+    if (!rd_rst_n) begin
+      rd_hold <= '0;
+    end else begin
+      rd_hold <= {rd_hold[2:0], 1'b1};
+    end
+  end
+
+  assign rd_side_rst_n = rd_rst_n & rd_hold[3];
+
   // Cross the pointers
   sync_bits #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
     .clk   (lane_clk),
@@ -64,7 +79,7 @@ module rx_fifo (
 
   sync_bits #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
     .clk   (core_clk),
-    .rst_n (rd_rst_n),
+    .rst_n (rd_side_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_at_rd)
   );
@@ -102,7 +117,7 @@ module rx_fifo (
   assign rd_bin_next = rd_bin + 1'b1;
 
   always_ff @(posedge core_clk) begin
-    if (!rd_rst_n) begin
+    if (!rd_side_rst_n) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
       out_valid <= 1'b0;
