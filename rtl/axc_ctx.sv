@@ -533,7 +533,9 @@ module axc_ctx #(
   logic [127:0] beat_data_b;
   logic [N-1:0] free_hit_b;
   logic [N-1:0] commit_hit_b;
+  logic         commit_epoch_b;
   logic [N-1:0] release_hit_b [4];
+  logic [3:0]   release_epoch_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -549,13 +551,19 @@ module axc_ctx #(
       for (int a = 0; a < N; a++) begin
         beat_hit_b[a] <= beat_valid & (beat_axc == 6'(a));
         free_hit_b[a] <= free_valid & (free_axc == 6'(a)) & (free_epoch == rx_epoch[a]);
-        commit_hit_b[a] <= commit_valid & (commit_axc == 6'(a)) & (commit_epoch == tx_epoch[a]);
+        commit_hit_b[a] <= commit_valid & (commit_axc == 6'(a));
         for (int p = 0; p < 4; p++) begin
-          release_hit_b[p][a] <= release_valid[p] & (release_axc[p] == 6'(a)) &
-                                 (release_epoch[p] == tx_epoch[a]);
+          release_hit_b[p][a] <= release_valid[p] & (release_axc[p] == 6'(a));
         end
       end
     end
+  end
+
+  // Compare the epochs of commits and releases with the context in the cycle that counts them,
+  // because a context that empties in the cycle before has already flipped its epoch.
+  always_ff @(posedge clk) begin
+    commit_epoch_b <= commit_epoch;
+    release_epoch_b <= release_epoch;
   end
 
   // judge the mark by the timeline of the context's port
@@ -751,7 +759,7 @@ module axc_ctx #(
       // transmit: space returned by word releases
       released = 3'd0;
       for (int p = 0; p < 4; p++) begin
-        released = released + {2'd0, release_hit_b[p][a]};
+        released = released + {2'd0, release_hit_b[p][a] & (release_epoch_b[p] == tx_epoch[a])};
       end
 
       // transmit: beats from the stream
@@ -772,7 +780,9 @@ module axc_ctx #(
                           next_row(tx_write_row[a], tx_base[a], tx_last[a]) : tx_write_row[a];
       tx_read_pos_d[a] = position[2:0];
       tx_read_row_d[a] = position[3] ? next_row(tx_read_row[a], tx_base[a], tx_last[a]) : tx_read_row[a];
-      tx_fill_d[a] = step_less_taken(tx_fill[a], commit_hit_b[a] ? 5'sd4 : 5'sd0, taken);
+      tx_fill_d[a] = step_less_taken(tx_fill[a],
+                                     (commit_hit_b[a] && (commit_epoch_b == tx_epoch[a])) ? 5'sd4 : 5'sd0,
+                                     taken);
       tx_room_d[a] = step_count(tx_room[a], $signed({1'b0, released, 1'b0}) - (beat_ok[a] ? 5'sd4 : 5'sd0));
       tx_drops_d[a] = tx_short[a];
       tx_underflows_d[a] = add_saturate(tx_underflows[a], {2'd0, tx_drops[a]});
