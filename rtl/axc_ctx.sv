@@ -190,6 +190,7 @@ module axc_ctx #(
   // transmit hyperframe state: waiting, armed by a stored mark, or running
   logic        tx_armed      [N];
   logic        tx_running    [N];
+  logic        tx_marked     [N];
   logic        tx_last_frame0 [N];
 
   // find late marks
@@ -529,6 +530,7 @@ module axc_ctx #(
   logic         beat_valid_b;
   logic [N-1:0] beat_hit_b;
   logic         beat_mark_b;
+  logic         beat_tuser_b;
   logic [5:0]   beat_axc_b;
   logic [127:0] beat_data_b;
   logic [N-1:0] free_hit_b;
@@ -580,6 +582,7 @@ module axc_ctx #(
     beat_axc_b <= beat_axc;
     beat_data_b <= beat_data;
     beat_mark_b <= beat_mark & !mark_late_q[beat_port];
+    beat_tuser_b <= beat_mark;
   end
 
   // context update
@@ -590,6 +593,7 @@ module axc_ctx #(
   logic        claim_ok   [N];
   logic [3:0]  tx_admit   [N];
   logic        beat_ok    [N];
+  logic        tx_restart [N];
   logic        rx_start   [N];
   logic        tx_short   [N];
 
@@ -625,6 +629,7 @@ module axc_ctx #(
   logic        tx_last_valid_d [N];
   logic        tx_armed_d      [N];
   logic        tx_running_d    [N];
+  logic        tx_marked_d     [N];
   logic        tx_last_frame0_d [N];
 
   always_comb begin
@@ -645,11 +650,13 @@ module axc_ctx #(
       logic        cut_word;
       logic signed [4:0] avail_step;
       logic        start;
+      logic        frame0_edge;
+      logic        rearm;
       logic        live;
       logic        fill_ge4;
       logic        overrun;
       logic        empties;
-      logic [7:0]  rows;
+      logic [7:0]  span;
 
       // receive: admit a prefix of this cycle's samples
       // The hit count comes from the decode stage, so that the count taken is a compare away.
@@ -736,7 +743,8 @@ module axc_ctx #(
 
       // transmit: an armed context runs from the first request of basic frame 0
       hits = txb_count[a];
-      start = tx_armed[a] & txb_frame0[a] & !tx_last_frame0[a];
+      frame0_edge = txb_frame0[a] & !tx_last_frame0[a];
+      start = tx_armed[a] & frame0_edge;
       live = tx_enable[a] & (tx_running[a] | start);
       fill_ge4 = |tx_fill[a][10:2];
       tx_last_frame0_d[a] = (hits != 3'd0) ? txb_frame0[a] : tx_last_frame0[a];
@@ -762,14 +770,24 @@ module axc_ctx #(
         released = released + {2'd0, release_hit_b[p][a] & (release_epoch_b[p] == tx_epoch[a])};
       end
 
+      // transmit: a second mark shows the held one late
+      // Marks of legal streams are a basic frame 0 apart, so a marked beat for a context that holds
+      // a mark not yet started, armed or ahead of a running context's reads, means the held mark
+      // was late. The context empties and treats the new mark as a waiting context would, storing
+      // it as the first beat of the emptied ring unless the window finds it late too.
+      tx_restart[a] = beat_hit_b[a] & tx_enable[a] & beat_tuser_b &
+                      (tx_armed[a] | (tx_running[a] & tx_marked[a]));
+      rearm = tx_restart[a] & beat_mark_b;
+
       // transmit: beats from the stream
-      // A waiting context takes only a marked beat that is not late. A beat meeting an underflow of
-      // its context is dropped, because the context empties in this cycle.
-      beat_ok[a] = beat_hit_b[a] & tx_enable[a] & (|tx_room[a][10:2]) &
-                   (tx_armed[a] | tx_running[a] | beat_mark_b) & !tx_short[a];
-      overrun = beat_hit_b[a] & tx_enable[a] & !(|tx_room[a][10:2]) & (tx_armed[a] | tx_running[a]);
-      empties = tx_short[a] | overrun;
-      rows = tx_last[a] - tx_base[a] + 8'd1;
+      // A waiting context takes only a marked beat that is not late. Any other beat meeting an
+      // underflow of its context is dropped, because the context empties in this cycle.
+      beat_ok[a] = (beat_hit_b[a] & tx_enable[a] & (|tx_room[a][10:2]) &
+                    (tx_armed[a] | tx_running[a] | beat_mark_b) & !tx_short[a] & !tx_restart[a]) | rearm;
+      overrun = beat_hit_b[a] & tx_enable[a] & !(|tx_room[a][10:2]) & (tx_armed[a] | tx_running[a]) &
+                !tx_restart[a];
+      empties = tx_short[a] | overrun | tx_restart[a];
+      span = tx_last[a] - tx_base[a];
 
       tx_enable_d[a] = tx_enable[a];
       tx_base_d[a] = tx_base[a];
@@ -805,17 +823,21 @@ module axc_ctx #(
         end
       end
       tx_running_d[a] = live & !empties;
-      tx_armed_d[a] = !empties & !start & !tx_running[a] & (tx_armed[a] | beat_ok[a]);
+      tx_armed_d[a] = rearm | (!empties & !start & !tx_running[a] & (tx_armed[a] | beat_ok[a]));
 
-      // transmit: an underflow or a beat without room empties the context
+      // note a mark stored ahead of a running context's reads until its basic frame 0
+      tx_marked_d[a] = tx_running[a] & !empties &
+                       ((tx_marked[a] & !frame0_edge) | (beat_hit_b[a] & beat_tuser_b));
+
+      // transmit: an underflow, a beat without room or a second mark empties the context
+      // The ring empties where it is written next, so that a new mark's beat stored in the same
+      // cycle needs no other address. Its four samples are the only ones the room then lacks.
       if (empties) begin
         tx_epoch_d[a] = !tx_epoch[a];
-        tx_write_pair_d[a] = 1'b0;
-        tx_write_row_d[a] = tx_base[a];
-        tx_read_pos_d[a] = 3'd0;
-        tx_read_row_d[a] = tx_base[a];
+        tx_read_pos_d[a] = {tx_write_pair[a], 2'b00};
+        tx_read_row_d[a] = tx_write_row[a];
         tx_fill_d[a] = 11'd0;
-        tx_room_d[a] = {rows, 3'b000};
+        tx_room_d[a] = {span + {7'd0, !rearm}, rearm, 2'b00};
         tx_last_valid_d[a] = 1'b0;
       end
 
@@ -876,6 +898,7 @@ module axc_ctx #(
         tx_last_valid[a] <= 1'b0;
         tx_armed[a] <= 1'b0;
         tx_running[a] <= 1'b0;
+        tx_marked[a] <= 1'b0;
         tx_last_frame0[a] <= 1'b0;
       end
     end else begin
@@ -910,6 +933,7 @@ module axc_ctx #(
         tx_last_valid[a] <= tx_last_valid_d[a];
         tx_armed[a] <= tx_armed_d[a];
         tx_running[a] <= tx_running_d[a];
+        tx_marked[a] <= tx_marked_d[a];
         tx_last_frame0[a] <= tx_last_frame0_d[a];
       end
     end
@@ -1238,7 +1262,7 @@ module axc_ctx #(
     beat_row = '0;
     for (int a = 0; a < N; a++) begin
       beat_ok_any = beat_ok_any | beat_ok[a];
-      beat_epoch = beat_epoch | (beat_hit_b[a] & tx_epoch[a]);
+      beat_epoch = beat_epoch | (beat_hit_b[a] & (tx_epoch[a] ^ tx_restart[a]));
       beat_pair = beat_pair | (beat_hit_b[a] & tx_write_pair[a]);
       beat_row = beat_row | ({8{beat_hit_b[a]}} & tx_write_row[a]);
     end
