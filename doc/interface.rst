@@ -328,10 +328,13 @@ without counting an underflow, and ``TX_FILL`` keeps its samples until it is ena
 - A waiting context gives zeros for its containers without counting an underflow. Once a marked beat
   is stored, the first container of the AxC in the next basic frame 0 that the packer prepares takes
   the marked beat's first sample, and the context runs from there.
-- A running context takes its samples in order and ignores the mark. If it has too few samples for a
-  container, it gives zeros for the missing ones, counts one transmit underflow, empties and waits.
-- A beat that finds a context without room, running or holding a marked beat, is dropped and counted,
-  and the context empties and waits for the next mark.
+- A running context takes its samples in order. If it has too few samples for a container, it gives
+  zeros for the missing ones, counts one transmit underflow, empties and waits.
+- A context holds a mark from the moment its marked beat is stored until the packer takes the AxC's
+  samples of the next basic frame 0. A marked beat that comes while the context holds a mark, waiting
+  or running, empties the context whatever its room, and is then judged as by a waiting context.
+- Any other beat that finds a context without room, running or holding a marked beat, is dropped and
+  counted, and the context empties and waits for the next mark.
 
 The packer prepares each basic frame one basic frame ahead of the line. It takes the samples of basic
 frame X when the port's transmit timeline (the timer position plus ``TX_ADVANCE``) reaches block 0 of
@@ -342,13 +345,22 @@ cover the beat's way through the bank write queues.
 
 You send the marked beat of hyperframe h within the 247 basic frames before the packer prepares basic
 frame 0 of h, so while the transmit timeline is in basic frames 8 to 254 of hyperframe h - 1, and no
-later than the time above. A waiting context drops a marked beat that comes while the timeline is in
-basic frame 255 or in basic frames 0 to 7, because that mark is late for the hyperframe whose basic
-frame 0 the packer has just prepared. A mark that comes 9 basic frames or more after that cannot be told
-from an early one and is taken for the next hyperframe. The timeline that judges a mark is that of the
-port that last asked for the AxC's samples (port 0 before any port has). While the timer is stopped,
-every mark is taken. A running context needs no mark, because a beat that comes too late for it causes
-an underflow, and the context then waits for an on-time mark.
+later than the time above. The packer then prepares a basic frame 0 between any two marks of an AxC,
+so a context that a port reads never holds two. The timeline that judges a mark is that of the port
+that last asked for the AxC's samples (port 0 before any port has). While the timer is stopped, every
+mark is taken. A running context needs no mark to keep its place, because a beat that comes too late
+for it causes an underflow, and the context then waits for an on-time mark.
+
+A late mark costs its hyperframe, in one of two ways:
+
+- A mark that comes while the timeline is in basic frame 255 or in basic frames 0 to 7 is late for the
+  hyperframe whose basic frame 0 the packer has just prepared. The context drops it and waits, and
+  drops the beats after it, so ``DROP_COUNT`` counts all 64 n beats of the late hyperframe.
+- A mark that comes 9 basic frames or more after the packer prepared basic frame 0 looks like an early
+  mark of the next hyperframe, and the context stores it with the beats after it. The mark of the next
+  hyperframe, sent in time, finds it held, empties the context and is stored in its place. The beats
+  of the late hyperframe are discarded there without being counted, so ``DROP_COUNT`` counts none of
+  them, and the containers of the late hyperframe carry zeros.
 
 A lost or late beat therefore costs the samples up to the next mark, and every later sample is sent in
 the basic frame it was meant for. ``TX_FILL`` shows whether a context runs. A port takes samples for
