@@ -336,6 +336,11 @@ without counting an underflow, and ``TX_FILL`` keeps its samples until it is ena
 - Any other beat that finds a context without room, running or holding a marked beat, is dropped and
   counted, and the context empties and waits for the next mark.
 
+A running context that a second mark empties also discards the samples of its running hyperframe
+that it still holds. ``DROP_COUNT`` then counts its capacity less its room in beats, which includes
+those samples rounded up to whole beats and any word that a port has taken but not yet read from its
+bank. Discarded beats set ``ENGINE_STATUS`` bit 2 as a dropped beat does.
+
 The packer prepares each basic frame one basic frame ahead of the line. It takes the samples of basic
 frame X when the port's transmit timeline (the timer position plus ``TX_ADVANCE``) reaches block 0 of
 basic frame X - 1, which is 96 blocks before the port queues block 0 of frame X. A beat must be accepted
@@ -359,8 +364,10 @@ A late mark costs its hyperframe, in one of two ways:
 - A mark that comes 9 basic frames or more after the packer prepared basic frame 0 looks like an early
   mark of the next hyperframe, and the context stores it with the beats after it. The mark of the next
   hyperframe, sent in time, finds it held, empties the context and is stored in its place. The beats
-  of the late hyperframe are discarded there without being counted, so ``DROP_COUNT`` counts none of
-  them, and the containers of the late hyperframe carry zeros.
+  of the late hyperframe are discarded there and counted in ``DROP_COUNT`` at once, and the containers
+  of the late hyperframe carry zeros. The count is every beat stored from the late mark on, the mark
+  included, which is every beat of the late hyperframe sent before the next mark (64 n when all of
+  them are sent).
 
 A lost or late beat therefore costs the samples up to the next mark, and every later sample is sent in
 the basic frame it was meant for. ``TX_FILL`` shows whether a context runs. A port takes samples for
@@ -482,8 +489,8 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
    * - 0x0010
      - ``ENGINE_STATUS``
      - W1C
-     - [0] transmit underflow; [1] receive overflow; [2] ``s_axis`` beat dropped; [3] C&M overflow; [4]
-       vendor overflow
+     - [0] transmit underflow; [1] receive overflow; [2] ``s_axis`` beat dropped or discarded; [3] C&M
+       overflow; [4] vendor overflow
    * - 0x0014
      - ``TIMER_CTRL``
      - RW
@@ -503,7 +510,7 @@ wins over a write of 1 that clears it, and a counter cleared by a write in the c
    * - 0x0030
      - ``DROP_COUNT``
      - RO, write clears
-     - ``s_axis`` beats dropped
+     - ``s_axis`` beats dropped, and beats discarded by a second mark (see Streams), saturating
    * - 0x0040 + 4p
      - ``VENDOR_TX[p]``
      - WO

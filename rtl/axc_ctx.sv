@@ -69,6 +69,7 @@ module axc_ctx #(
   input  logic               beat_mark,
   output logic               store_valid,
   output logic               store_drop,
+  output logic [9:0]         store_discard,
   output logic [5:0]         store_axc,
   output logic               store_epoch,
   output logic               store_pair,
@@ -594,6 +595,7 @@ module axc_ctx #(
   logic [3:0]  tx_admit   [N];
   logic        beat_ok    [N];
   logic        tx_restart [N];
+  logic [7:0]  tx_span    [N];
   logic        rx_start   [N];
   logic        tx_short   [N];
 
@@ -788,6 +790,7 @@ module axc_ctx #(
                 !tx_restart[a];
       empties = tx_short[a] | overrun | tx_restart[a];
       span = tx_last[a] - tx_base[a];
+      tx_span[a] = span;
 
       tx_enable_d[a] = tx_enable[a];
       tx_base_d[a] = tx_base[a];
@@ -1254,17 +1257,35 @@ module axc_ctx #(
   logic       beat_epoch;
   logic       beat_pair;
   logic [7:0] beat_row;
+  logic       restart_any;
+  logic [7:0] restart_span;
+  logic [8:0] restart_room;
+  logic [9:0] restart_beats;
 
   always_comb begin
     beat_ok_any = 1'b0;
     beat_epoch = 1'b0;
     beat_pair = 1'b0;
     beat_row = '0;
+    restart_any = 1'b0;
+    restart_span = '0;
+    restart_room = '0;
     for (int a = 0; a < N; a++) begin
       beat_ok_any = beat_ok_any | beat_ok[a];
       beat_epoch = beat_epoch | (beat_hit_b[a] & (tx_epoch[a] ^ tx_restart[a]));
       beat_pair = beat_pair | (beat_hit_b[a] & tx_write_pair[a]);
       beat_row = beat_row | ({8{beat_hit_b[a]}} & tx_write_row[a]);
+      restart_any = restart_any | tx_restart[a];
+      restart_span = restart_span | ({8{tx_restart[a]}} & tx_span[a]);
+      restart_room = restart_room | ({9{tx_restart[a]}} & tx_room[a][10:2]);
+    end
+
+    // count the beats a second mark discards
+    // The count is the capacity less the room in beats, so it is exact for an armed context, which
+    // no port has read. Only one beat arrives a cycle, so one context at most empties.
+    restart_beats = {1'b0, restart_span, 1'b0} + 10'd2 - {1'b0, restart_room};
+    if (!restart_any) begin
+      restart_beats = '0;
     end
   end
 
@@ -1278,6 +1299,7 @@ module axc_ctx #(
 
   always_ff @(posedge clk) begin
     store_drop <= !beat_ok_any;
+    store_discard <= restart_beats;
     store_axc <= beat_axc_b;
     store_epoch <= beat_epoch;
     store_pair <= beat_pair;

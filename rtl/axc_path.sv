@@ -109,6 +109,7 @@ module axc_path #(
   logic             beat_mark;
   logic             store_valid;
   logic             store_drop;
+  logic [9:0]       store_discard;
   logic [5:0]       store_axc;
   logic             store_epoch;
   logic             store_pair;
@@ -207,6 +208,7 @@ module axc_path #(
     .beat_mark          (beat_mark),
     .store_valid        (store_valid),
     .store_drop         (store_drop),
+    .store_discard      (store_discard),
     .store_axc          (store_axc),
     .store_epoch        (store_epoch),
     .store_pair         (store_pair),
@@ -267,6 +269,7 @@ module axc_path #(
     .beat_mark        (beat_mark),
     .store_valid      (store_valid),
     .store_drop       (store_drop),
+    .store_discard    (store_discard),
     .store_axc        (store_axc),
     .store_epoch      (store_epoch),
     .store_pair       (store_pair),

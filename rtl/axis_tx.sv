@@ -18,6 +18,7 @@ module axis_tx (
   output logic             beat_mark,
   input  logic             store_valid,
   input  logic             store_drop,
+  input  logic [9:0]       store_discard,
   input  logic [5:0]       store_axc,
   input  logic             store_epoch,
   input  logic             store_pair,
@@ -151,20 +152,28 @@ module axis_tx (
   end
 
   // count dropped beats
+  // A beat is dropped, or a second mark discards the beats its context held, or both at once.
+  logic [10:0] drop_step;
   logic        drop_now;
-  logic [31:0] carry_in;
+  logic [31:0] drop_base;
+  logic [10:0] drop_low;
+  logic [21:0] drop_high_up;
 
-  // Build the increment from a prefix AND, which a generic adder leaves as a slow ripple.
+  // Build the increment of the upper bits from a prefix AND, which a generic adder leaves as a slow ripple.
   always_comb begin
-    carry_in = {drop_count[30:0], 1'b1};
-    carry_in = carry_in & {carry_in[30:0], 1'b1};
-    carry_in = carry_in & {carry_in[29:0], 2'b11};
-    carry_in = carry_in & {carry_in[27:0], 4'hF};
-    carry_in = carry_in & {carry_in[23:0], 8'hFF};
-    carry_in = carry_in & {carry_in[15:0], 16'hFFFF};
+    drop_step = store_valid ? {1'b0, store_discard} + {10'd0, store_drop} : 11'd0;
+    drop_base = drop_count_clear ? 32'd0 : drop_count;
+    drop_low = {1'b0, drop_base[9:0]} + drop_step;
+    drop_high_up = {drop_base[30:10], 1'b1};
+    drop_high_up = drop_high_up & {drop_high_up[20:0], 1'b1};
+    drop_high_up = drop_high_up & {drop_high_up[19:0], 2'b11};
+    drop_high_up = drop_high_up & {drop_high_up[17:0], 4'hF};
+    drop_high_up = drop_high_up & {drop_high_up[13:0], 8'hFF};
+    drop_high_up = drop_high_up & {drop_high_up[5:0], 16'hFFFF};
+    drop_high_up = drop_base[31:10] ^ drop_high_up;
   end
 
-  assign drop_now = store_valid & store_drop;
+  assign drop_now = drop_step != 11'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,10 +181,12 @@ module axis_tx (
       drop_count <= '0;
     end else begin
       drop_event <= drop_now;
-      if (drop_count_clear) begin
-        drop_count <= {31'd0, drop_now};
-      end else if (drop_now && (drop_count != 32'hFFFF_FFFF)) begin
-        drop_count <= drop_count ^ carry_in;
+      if (!drop_low[10]) begin
+        drop_count <= {drop_base[31:10], drop_low[9:0]};
+      end else if (&drop_base[31:10]) begin
+        drop_count <= 32'hFFFF_FFFF;
+      end else begin
+        drop_count <= {drop_high_up, drop_low[9:0]};
       end
     end
   end
