@@ -516,7 +516,8 @@ module cpri_stream_tb;
   endtask
 
   // s_axis source: each AxC sends hyperframes src_first..src_last of the run,
-  // a beat when the packer is LeadFrames frames short of its last sample
+  // a beat when the packer is LeadFrames frames short of its last sample, or of its first where
+  // lead_to_first is set
   int  src_n [NumAxc];
   int  src_hyper [NumAxc];
   int  src_last [NumAxc];
@@ -524,6 +525,7 @@ module cpri_stream_tb;
   int  src_late [NumAxc];
   int  src_late_frames [NumAxc];
   int  lead_frames = LeadFrames;
+  bit  lead_to_first = 1'b0;
   bit  source_on = 1'b0;
   bit  source_busy = 1'b0;
   int  beats_sent = 0;
@@ -539,7 +541,15 @@ module cpri_stream_tb;
     if (src_beat[axc] == 0 && src_hyper[axc] == src_late[axc]) begin
       return now >= longint'(src_hyper[axc]) * FramesPerHyper - 1 + longint'(src_late_frames[axc]);
     end
+    if (lead_to_first) begin
+      return beat_first(axc) - 1 - longint'(lead_frames) <= now;
+    end
     return beat_due(axc) - 1 - longint'(lead_frames) <= now;
+  endfunction
+
+  // frame of a beat's first sample, which sets the beat's deadline
+  function automatic longint beat_first(int axc);
+    return longint'(src_hyper[axc]) * FramesPerHyper + longint'((4 * src_beat[axc]) / src_n[axc]);
   endfunction
 
   initial begin : source
@@ -860,6 +870,7 @@ module cpri_stream_tb;
     int          late_beats;
     int          errors_before;
     lead_frames = 1;
+    lead_to_first = 1'b1;
     watchdog_ns = 1000000.0;
     for (int r = 0; r < VeryLateRuns; r++) begin
       common_setup(1'b0, 1'b1);
