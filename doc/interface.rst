@@ -369,6 +369,10 @@ A late mark costs its hyperframe, in one of two ways:
   included, which is every beat of the late hyperframe sent before the next mark (64 n when all of
   them are sent).
 
+If the mark of the next hyperframe is late as well and comes after the context has started on the
+stored one, the containers of that next hyperframe carry the samples of the late one, and the first
+mark sent in time after that puts the AxC right again.
+
 A lost or late beat therefore costs the samples up to the next mark, and every later sample is sent in
 the basic frame it was meant for. ``TX_FILL`` shows whether a context runs. A port takes samples for
 every basic frame while its ``PORT_CTRL.tx_frame`` is 1, whether or not its lane sends them (during a
