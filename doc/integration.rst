@@ -8,8 +8,8 @@ above each partition, and its 543 other signal pins are on the south edge, all o
 on M1 to M7. The outline is a locked goal of the top's sign-off, and of its ECO's, at no more than
 142,400 um2, so that a later release keeps the block's footprint in the SoC or states the change. The
 pins, registers and line format are specified in the interface chapter (``doc/interface.rst``). The
-outline, pins and figures below are those of the layouts of run 26 (commit 6c4fa96), built at the
-outlines of run 21 with the pins placed by the same plan.
+outline, pins and figures below are those of the layouts of run 27 (commit ca1f6fb), built at the
+outlines of run 21.
 
 Clocks
 ------
@@ -158,7 +158,7 @@ Scan
 A port's scan pins lie on the south edge directly below port p's partition. The top's own scan pins,
 ``scan_en`` and ``test_mode`` lie near the middle of the south edge.
 
-Each chain is stitched by location after placement, with 1,014 to 1,381 registers in a partition's
+Each chain is stitched by location after placement, with 1,031 to 1,391 registers in a partition's
 chain. ``build/LEVEL/reports/scan_chains.txt`` lists every chain's registers in shift order, and the
 order of the top's chains is given by its own report followed by each partition copy's. Scan shift
 runs at 100 MHz, with every clock at 10 ns and ``scan_en`` and ``test_mode`` at 1. Each

@@ -108,17 +108,17 @@ listed in ``signoff/pending``). The partition meets its bar.
      - Runs
    * - ``cpri_port``
      - about 22,000 placed cells; bar 66,000 synthesized
-     - 33,465 synthesized and 38,327 placed cells a copy
-     - 26
+     - 32,983 synthesized and 37,789 placed cells a copy
+     - 27
    * - ``cpri_engine``
      - about 17,000 placed cells of its own; locked setting 34,000, bar 51,000 synthesized
-     - 119,783 synthesized by sign-off's count (2.3 times the bar), 182,432 placed with the partitions
+     - 120,190 synthesized by sign-off's count (2.4 times the bar), 183,354 placed with the partitions
        and banks counted as one cell each; 161,889 synthesized at ``NUM_AXC`` = 48 (run 13)
-     - 26, 13
+     - 27, 13
    * - Whole design
      - about 105,000 placed cells and 28 SRAMs
-     - 4 x 38,327 + 182,432 = 335,740 placed cells
-     - 26
+     - 4 x 37,789 + 183,354 = 334,510 placed cells
+     - 27
 
 The top's cells hold the storage and context state that the function needs. The AxC context table
 is read and updated by the four ports in each direction every cycle, beside the receive and transmit
