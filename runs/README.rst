@@ -279,3 +279,13 @@ holds the figures of the last recorded sign-off run.
      - 0
      - 0 (36 and 292 windows)
      - partition and its ECO PASS, top OPEN on size (119,783 cells), top ECO OPEN on size
+   * - 27
+     - ca1f6fb
+     - both levels and ECOs
+     - rebuild for faults at resets and late marks, scan pins below each partition, whole recorded
+       sign-off runs
+     - top +97.6 / 0
+     - top +14.2
+     - 0
+     - 0 (36 and 292 windows)
+     - partition and its ECO PASS, top OPEN on size (120,190 cells), top ECO OPEN on size
